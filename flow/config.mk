@@ -87,12 +87,32 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
-# Routing layers
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built without the SRAMs, which join its leaves afterwards. Setup
+# and hold are repaired only once the SDC has been read again against the
+# built tree, which moves the port budgets to the registers' mean arrival.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export RUSE_ISH_SDC           = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS          = 1
 
 # ------------------------------------------------------------------------------
 # Stage dependencies
@@ -107,3 +127,5 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)

@@ -52,6 +52,21 @@ place: floorplan
 place-gp: floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# Clock tree, routing and the final database with its GDS
+.PHONY: cts grt route final
+
+cts: place
+	$(ORFS) cts
+
+grt: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: grt
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
 # ------------------------------------------------------------------------------
 # Placed design reports and checks
 # ------------------------------------------------------------------------------

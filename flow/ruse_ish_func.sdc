@@ -91,6 +91,12 @@ set_false_path -from [get_ports fab_rst_n] -to [get_ports {ahb_hreadyout ahb_hre
 # its hold repair covers the shift paths as well.
 if { [info exists ::env(SIGNOFF_MODE)] } {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the flow only, scan_en has no setup check in this mode. It is held
+  # at 0 in capture and changes only in shift, which the shift mode times at
+  # 10 ns. Timed here against 943 ps and the tree's latency, it asked repair
+  # to rebuild its 11,000-pin fan-out for a cycle that no mode has.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # The scan ports get half a functional cycle outside the block. Chain 15

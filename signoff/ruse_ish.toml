@@ -8,9 +8,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/ruse_ish/results/1_synth.v"
-odb   = "build/ruse_ish/results/6_final.odb"
-gds   = "build/ruse_ish/results/6_final.gds"
+synth = "build/ruse_ish/results/asap7/ruse_ish/base/1_2_yosys.v"
+odb   = "build/ruse_ish/results/asap7/ruse_ish/base/6_final.odb"
+gds   = "build/ruse_ish/results/asap7/ruse_ish/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Seven-layer platform, made by flow/platform/make_platform.tcl
@@ -89,6 +89,54 @@ sdc  = ["flow/ruse_ish_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["flow/ruse_ish_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+# Reset synchronizers release on their own clock; scan_mode selects the raw
+# pin in test, which the shift entry covers.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage_first", "u_core_reset.stage_second",
+          "u_core_reset_fab.stage_first", "u_core_reset_fab.stage_second"]
+modes  = ["func"]
+reason = "core_rst_n asserts asynchronously and releases through a two-flop reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset_core.stage_first", "u_fab_reset_core.stage_second"]
+modes  = ["func"]
+reason = "fab_rst_n releases into core_clk through a two-flop reset synchronizer"
+
+# Table request and reply toggles. The handshake clear comes from the reset
+# synchronizers and the bridge's own reset hold counter.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_table_port.req_toggle_fab"]
+gated_by = ["u_lookup.u_bridge.reset_hold", "u_fab_reset_core.stage_second", "u_core_reset.stage_second"]
+reason   = "request toggle into core_clk through u_lookup.u_bridge.u_request_sync"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_lookup.u_bridge.ack_toggle_core"]
+gated_by = ["u_core_reset_fab.stage_second"]
+reason   = "reply toggle into fab_clk through u_table_port.u_ack_sync"
+
+# Request payload and reply data are held from before their toggle moves
+# until the other side has taken them.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_table_port.payload_write", "u_table_port.payload_word", "u_table_port.payload_table",
+          "u_table_port.payload_macro", "u_table_port.payload_index", "u_table_port.payload_data"]
+reason = "request payload, loaded into the bridge when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lookup.u_bridge.ack_payload_core"]
+reason = "reply data, loaded into read_data when the synchronized reply toggle changes"
 
 # ------------------------------------------------------------------------------
 # Own checks, each failing on a planted fault
