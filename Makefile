@@ -11,9 +11,11 @@ SIGNOFF    ?= signoff
 
 .PHONY: all sim mutants lint fourstate early check-floorplan ci signoff
 
-all: place
+all: final views
 
 -include flow/flow.mk
+-include flow/checks.mk
+-include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Function
@@ -130,6 +132,24 @@ place-check-gp-demo: place-gp
 # ------------------------------------------------------------------------------
 
 .PHONY: scan-shift
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 scan-shift:
-	scripts/check_scan_shift.sh $(FLOW_RESULTS)/3_place.odb
-	scripts/check_scan_shift.sh --demo-break $(FLOW_RESULTS)/3_place.odb
+	scripts/check_scan_shift.sh $(SCAN_ODB)
+	scripts/check_scan_shift.sh --demo-break $(SCAN_ODB)
+
+# ------------------------------------------------------------------------------
+# Sign-off of the routed block
+# ------------------------------------------------------------------------------
+
+# The sign-off command and each own check run even when an earlier one fails,
+# and the target fails if any of them did.
+.PHONY: signoff
+signoff: final views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/ruse_ish || status=1; \
+	$(MAKE) check-layout || status=1; \
+	$(MAKE) check-layout-demo || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) fourstate-demo || status=1; \
+	exit $$status

@@ -1,0 +1,84 @@
+# ==============================================================================
+# checks.mk
+# Own checks of the finished layout
+# ==============================================================================
+
+# The databases default to the final stage of FLOW_WORK. For a run without
+# a final stage, CHECK_ODB can name another database, and an empty CHECK_SPEF
+# makes the port skew check estimate the parasitics from placement.
+CHECK_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+CHECK_SPEF    ?= $(FLOW_RESULTS)/6_final.spef
+CHECK_SDC     ?= flow/ruse_ish_func.sdc
+CHECK_BAD_DIR ?= build/checks/$(notdir $(abspath $(FLOW_WORK)))
+CHECK_TECH    ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CHECK_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+CHECK_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+# $(1) database
+check_tracks = env CHECK=tracks LAYOUT_ODB=$(1) $(CHECK_OPENROAD) scripts/check_layout.tcl
+check_slvt   = env CHECK=slvt LAYOUT_ODB=$(1) $(CHECK_OPENROAD) scripts/check_layout.tcl
+
+# $(1) GDS
+check_gds_layers = $(CHECK_PYTHON) scripts/check_gds_layers.py $(1) --tech $(CHECK_TECH)
+
+# $(1) database, $(2) corner, $(3) SPEF or nothing
+check_port_skew = env CHECK=port_skew CORNER=$(2) LAYOUT_ODB=$(1) SPEF=$(3) \
+  PLATFORM_DIR=$(PLATFORM_OUT) SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/check_layout.tcl
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-tracks check-slvt check-gds-layers check-port-skew check-layout check-layout-demo
+
+check-tracks:
+	$(call check_tracks,$(CHECK_ODB))
+
+check-slvt:
+	$(call check_slvt,$(CHECK_ODB))
+
+check-gds-layers:
+	$(call check_gds_layers,$(CHECK_GDS))
+
+# Each corner runs in a session of its own, and both run when one fails
+check-port-skew:
+	status=0; \
+	$(call check_port_skew,$(CHECK_ODB),slow,$(CHECK_SPEF)) || status=1; \
+	$(call check_port_skew,$(CHECK_ODB),fast,$(CHECK_SPEF)) || status=1; \
+	exit $$status
+
+check-layout:
+	status=0; \
+	$(call check_tracks,$(CHECK_ODB)) || status=1; \
+	$(call check_slvt,$(CHECK_ODB)) || status=1; \
+	$(call check_gds_layers,$(CHECK_GDS)) || status=1; \
+	$(call check_port_skew,$(CHECK_ODB),slow,$(CHECK_SPEF)) || status=1; \
+	$(call check_port_skew,$(CHECK_ODB),fast,$(CHECK_SPEF)) || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Damaged inputs
+# ------------------------------------------------------------------------------
+
+# Every check must fail on its own damaged copy, and the skew check must name
+# the delayed register. The late clock pin is timed with the placement
+# estimate, because the SPEF has no nets for the inserted delay cells.
+check-layout-demo:
+	mkdir -p $(CHECK_BAD_DIR)
+	env LAYOUT_ODB=$(CHECK_ODB) PLATFORM_DIR=$(PLATFORM_OUT) BAD_DIR=$(CHECK_BAD_DIR) \
+	  $(CHECK_OPENROAD) scripts/make_bad_layout.tcl
+	$(CHECK_PYTHON) scripts/make_bad_gds.py $(CHECK_GDS) $(CHECK_BAD_DIR)/m8_rectangle.gds --tech $(CHECK_TECH)
+	scripts/expect_failure.sh "over the limit on M7" \
+	  $(call check_tracks,$(CHECK_BAD_DIR)/extra_m7_straps.odb)
+	scripts/expect_failure.sh "SLVT_SHARE FAIL slvt_swapped.odb:" \
+	  $(call check_slvt,$(CHECK_BAD_DIR)/slvt_swapped.odb)
+	scripts/expect_failure.sh "M8 (GDS 80)" \
+	  $(call check_gds_layers,$(CHECK_BAD_DIR)/m8_rectangle.gds)
+	scripts/expect_failure.sh "farthest from the mean: $$(cat $(CHECK_BAD_DIR)/late_clock_pin.txt)" \
+	  $(call check_port_skew,$(CHECK_BAD_DIR)/late_clock_pin.odb,slow,)
