@@ -153,11 +153,24 @@ request with a toggle, synchronized by two flip-flops, and the reply comes
 back the same way. The crossing paths are bounded with
 ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period, with
 ``set_false_path -hold``; ``fab_rst_n`` gets its AHB input budget plus one
-period on its way into the core synchronizer. The clock tree, which is not
-built yet, is to put the SRAM clock pins on the register tree rather than on
-a separate macro tree.
+period on its way into the core synchronizer.
 
-3.2 Resets
+3.2 Clock trees
+---------------
+
+The tree builder balances each clock with BUFx12, BUFx8 and BUFx4 leaves of
+at most 12 sinks within 25 um, with the clock wires on M4 and M5. It would
+put the SRAMs on a macro tree of their own, clocked well ahead of the
+registers that talk to them, so their clock pins are held off the builder.
+Each SRAM then gets its own BUFx12 beside its clock pin, fed from the
+register leaf with the nearest flip-flop. The SRAM is clocked one buffer
+after its neighbours, which helps its read paths and costs hold buffers on
+its inputs. The SDC is read again once the tree exists, so that the port
+budgets count from the registers' mean arrival, and only then are setup and
+hold repaired. The port registers must lie within 5% of the period of that
+mean. The clock tree record in ``runs/`` gives the trials.
+
+3.3 Resets
 ----------
 
 The table lists the reset synchronizers. Each asserts asynchronously and
@@ -176,7 +189,7 @@ Instance                Clock       Source         Resets
 ``fab_clk``, because an AHB slave must accept a transfer in the first cycle
 after HRESETn rises.
 
-3.3 Scan and clock gating
+3.4 Scan and clock gating
 -------------------------
 
 Every flip-flop except the reset synchronizers is a scan flip-flop on one of

@@ -110,6 +110,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 
+# Timing is repaired after the tree and again on the routed design, so the
+# global route stage only routes.
+export SKIP_INCREMENTAL_REPAIR      = 1
+
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS          = 1

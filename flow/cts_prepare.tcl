@@ -24,3 +24,46 @@ foreach inst [$block getInsts] {
   lappend ::sram_clock_pins $clock_pin
 }
 utl::info FLW 962 "Held [llength $::sram_clock_pins] SRAM clock pins off the tree."
+
+# ------------------------------------------------------------------------------
+# Scan port buffers
+# ------------------------------------------------------------------------------
+
+# The scan ports come with the chains, after the floorplan buffered the other
+# ports. Unbuffered, scan_in drove the chain's first SI pin straight from the
+# port, where hold repair cannot add delay: in the first run it spent 3,800
+# buffers on one such pin and stopped at its buffer limit.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_box [$block getCoreArea]
+set buffered 0
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set inner  [odb::dbNet_create $block [string map {\[ _ \] {}} $name]_buffered]
+
+  if { [$bterm getIoType] eq "INPUT" } {
+    foreach iterm [$port_net getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm connect $inner
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $inner
+  }
+
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core_box xMin]), [$core_box xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core_box yMin]), [$core_box yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+utl::info FLW 965 "Buffered $buffered scan ports."
