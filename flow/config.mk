@@ -116,6 +116,10 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The detailed router runs in a session of its own and takes its layers from
+# set_routing_layers, so the global route settings are read again there.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export SKIP_REPORT_METRICS          = 1
 
 # ------------------------------------------------------------------------------
@@ -133,3 +137,4 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
+$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)

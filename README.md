@@ -21,16 +21,26 @@ yellow, crossbar red; unnamed logic grey).
 
 The table gives each target of the specification against the latest
 measurement. Placement figures are at SS with placement parasitics and ideal
-clocks; nothing here is routed or signed off yet.
+clocks, and clock tree figures are from run `route_run1` (sources of
+f023ab6) with the tree built and placement parasitics. Nothing here is
+routed in detail or signed off yet.
+
+The outline that the 46% starting utilization gives is the basis for RTL
+freeze: a die of 394.8 x 102.3 um (core 392.6 x 98.0 um, from 1.08 to
+393.71 um across and 2.16 to 100.17 um up), with the 14 SRAMs along the
+south edge.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS | 943 ps, WNS >= 0 (placement: >= -47 ps) | -35.8 ps (TNS -1,199 ps, 54 endpoints) after placement | place_run4, sources of 6d9bf86 |
 | Fabric clock, setup at SS | 2.5 ns | +805 ps after placement | place_run4, sources of 6d9bf86 |
-| Hold at FF, SS and FF after routing | >= 0 | not measured (no clock tree) | |
+| Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | -43.8 ps (TNS -2,870 ps, 104 endpoints, all in the packet FIFO's leading-run chain) | route_run1, f023ab6 |
+| Hold at FF after the tree | >= 0 | -38.3 ps on 112 endpoints, all but a few scan `SI` pins, after 12,806 hold buffers | route_run1, f023ab6 |
+| Port registers from the mean clock arrival | within 5% of the period (47 ps) | -32.3 to +35.8 ps at SS, -27.7 to +34.8 ps at FF (tree trial, before repair) | clock tree record |
+| Hold at FF, SS and FF after routing | >= 0 | not measured (detailed routing stops, see below) | |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`) | bench, `make sim` |
 | Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench, `make sim` |
-| Cells | about 50,000 | 58,659 at synthesis, 62,623 placed | sizing record, place_run4, sources of 6d9bf86 |
+| Cells | about 50,000 | 58,659 at synthesis, 62,623 placed (place_run4), 75,732 after the tree with hold buffers (route_run1) | sizing record, runs above |
 | Starting utilization | 46% | 46.4% after placement (46.0% at the floorplan) | place_run4, sources of 6d9bf86 |
 | SLVT share of cells | <= 35% | 1.8% | place_run4, sources of 6d9bf86 |
 | M7 tracks lost to straps | <= 25% | 24.5% | place_run4, grid record |
@@ -45,20 +55,29 @@ Closed: the specification, the reference model, the full-size RTL at 96
 columns, the self-checking bench (11 runs, all passing), coverage and
 mutants through `signoff`, the four-state reset check, the seven-layer
 platform, the floorplan, grid, scan chains (with a shift simulation through
-every chain) and placement with their checks.
+every chain) and placement with their checks. The clock trees are built as
+designed (SRAMs on the register tree through their own buffers, port budgets
+read again after the tree), the scan ports are buffered, and global routing
+finishes without overflow. The clock domain crossings are listed and pass
+the `crossings` check on the placed netlist. The own layout checks (track
+share, SLVT share, shapes above M7, port register skew) and the hand-off
+views exist as make targets and fail on their damaged inputs; they have not
+run on a routed design.
 
-Open: the static drop estimate misses 3% on both rails (listed in
-`signoff/pending`, see the grid record in `runs/`); the placed core_clk
-slack is -35.8 ps, within the 47 ps allowed at placement but not yet met.
-The clock trees, routing, GDS, hand-off views and the full sign-off run in
-both modes are not built yet, so `make route`, `make gds`, `make views` and
-`make signoff` do not exist yet. Two mutants
+Open: the detailed router stops with a segmentation fault at the start of
+track assignment. The seven-layer technology keeps `V9` and `Pad` but not
+the via that joined them to M9, and a scratch trial with a temporary via on
+`V9` got past the crash (record of `route_run1`). Until that is solved there
+is no routed database, GDS, hand-off view or full sign-off run, and
+`make final`, `make views` and `make signoff` stop at detailed routing. After
+the tree, setup misses by 43.8 ps in the packet FIFO's leading-run chain and
+112 hold endpoints remain. The static drop estimate misses 3% on both rails
+(listed in `signoff/pending`, see the grid record in `runs/`). Two mutants
 survive in the current draw, one in a reset synchronizer's test bypass and
 one in the drain count's extra-beat bookkeeping (the check passes; see the
 verification record).
 
-The design is not signed off: no clock tree, routing, GDS or full `signoff`
-run exists yet.
+The design is not signed off.
 
 ## Use
 
@@ -74,8 +93,12 @@ check, and `signoff run --early` on the placed database.
 
 Other targets: `make sim` (bench), `make lint`, `make fourstate`,
 `make synth`, `make floorplan`, `make place`, `make place-report`,
-`make place-check`, `make scan-shift` (scan shift through every chain of the
-placed design), `make picture`.
+`make place-check`, `make cts`, `make grt`, `make route`, `make final`
+(fill and GDS), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF,
+SDC), `make check-layout` and `make check-layout-demo` (own layout checks and
+their damaged inputs), `make scan-shift` (scan shift through every chain,
+`SCAN_ODB` names the database), `make signoff` (the sign-off command and
+every own check), `make picture`.
 
 Required tools, all on the build machine: `signoff` (the sign-off command,
 which judges every result here), OpenROAD with OpenROAD-flow-scripts
