@@ -118,8 +118,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # The detailed router runs in a session of its own and takes its layers from
-# set_routing_layers, so the global route settings are read again there.
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+# set_routing_layers, so the global route settings are read again there,
+# with a stand-in via for the router on the kept V9 layer.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
 export SKIP_REPORT_METRICS          = 1
 
 # ------------------------------------------------------------------------------

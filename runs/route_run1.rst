@@ -104,12 +104,13 @@ completed (``DRT-0182``) and detailed routing started. The cause is therefore
 a cut layer without any via at the top of the stack.
 
 The flow keeps ``set_routing_layers`` in the router's session, which the
-router needs anyway. A fix has to remove the dangling ``V9`` and ``Pad``
-from what the router sees without changing the technology that sign-off
-and the hand-off use. The database can't drop a via again once it is
-added (OpenDB has no destroy for a technology via), so a temporary via in
-the routing session would stay in the final database and differ from the
-technology LEF. This is the open item of the run.
+router needs anyway, and adds a default via ``VIA9Pad_ROUTER`` on ``V9``
+(40 nm squares on M7, V9 and Pad) in the same hook, so that the router can
+start. Nothing is routed above M7, so no wire uses it, but the database keeps
+the definition, because OpenDB cannot remove a technology via. The final
+database therefore has one via more than the technology LEF. The clean fix is
+to leave the dangling ``V9`` and ``Pad`` out of what the flow reads, which
+starts the flow again from the floorplan.
 
 5. What was not run
 ===================
