@@ -52,14 +52,14 @@ seeds per run, with throughput 100 and worst latency 9.
 The table gives the placed results on core_clk at SS, from the database
 after detailed placement and setup repair, timed with placement parasitics.
 
-====================================== ======== ========= ===========================
-Run                                    WNS (ps) TNS (ps)  Worst path
-====================================== ======== ========= ===========================
-Direct count (flow_dev/real)           -367.7   -70,821   pkt_in_tkeep into the count
+======================================= ======== ========= ===========================
+Run                                     WNS (ps) TNS (ps)  Worst path
+======================================= ======== ========= ===========================
+Direct count (flow_dev/real)            -367.7   -70,821   pkt_in_tkeep into the count
 One edge late (place_run1)              -140.5   -429      fab_rst_n to ahb_hresp
 Lane groups (place_run3)                -256.5 * -42,589 * FIFO leading-run mask
 Settle through the matcher (place_run4) -35.8    -1,199    FIFO leading-run mask
-====================================== ======== ========= ===========================
+======================================= ======== ========= ===========================
 
 The figures marked * are from global placement, before repair; place_run3 was
 stopped there. In place_run1 the register path from the FIFO's input keep

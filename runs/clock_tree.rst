@@ -40,13 +40,13 @@ which helps its read paths and costs hold buffers on its inputs.
 
 The table gives the offsets of the port registers from the mean arrival.
 
-=============== ============================== ============== ============== =============
-Trial           Leaves and SRAM clock           Mean, SS (ps)  Offset, SS     Offset, FF
-=============== ============================== ============== ============== =============
-tree 1          20 sinks in 40 um, SRAM on leaf 344.2          -32.2 / +91.7  -22.9 / +75.9
-tree 2          12 sinks in 25 um, same         356.6          -32.4 / +58.8  -27.8 / +38.0
-tree 3          12 sinks in 25 um, own buffer   356.5          -32.3 / +35.8  -27.7 / +34.8
-=============== ============================== ============== ============== =============
+====== =============================== ============= ============= =============
+Trial  Leaves and SRAM clock           Mean, SS (ps) Offset, SS    Offset, FF
+====== =============================== ============= ============= =============
+tree 1 20 sinks in 40 um, SRAM on leaf 344.2         -32.2 / +91.7 -22.9 / +75.9
+tree 2 12 sinks in 25 um, same         356.6         -32.4 / +58.8 -27.8 / +38.0
+tree 3 12 sinks in 25 um, own buffer   356.5         -32.3 / +35.8 -27.7 / +34.8
+====== =============================== ============= ============= =============
 
 Adding ``-balance_levels`` to tree 2 gave the same tree. On ``fab_clk`` the
 151 port registers were within -12.4 and +6.8 ps of the mean in every trial.

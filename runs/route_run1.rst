@@ -112,13 +112,37 @@ database therefore has one via more than the technology LEF. The clean fix is
 to leave the dangling ``V9`` and ``Pad`` out of what the flow reads, which
 starts the flow again from the floorplan.
 
-5. What was not run
+5. Detailed routing
 ===================
 
-No routed database exists, so detailed routing, antenna repair after
-routing, fill, GDS, the hand-off views, the full sign-off run, the layout
-checks on the final database and the scan shift simulation on the routed
-netlist were not run. A repair for the routed database, not yet part of the
+With the stand-in via the router passed track assignment. Its first pass
+(36 minutes on 12 threads, 19 GB) left 56,018 violations, most of them on M2
+and M3, where pin access and the 12,806 hold buffers crowd the lowest
+layers:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing      88    792      0   8329      0   1481      0    134      0     19      0      1
+   EOL                  0   2244      0    633      0    115      0     42      0      8      0      1
+   Metal Spacing        0   1087      0   1729      0    415      0    281      0    454      0      1
+   Recheck             24   6528      0   3635      0    748      0    187      0     42      0      2
+   Short                0   3570    242   6633     23    326     40    149     23     66      0      0
+   eolKeepOut           0  12993      0   1566      0    522      0    142      0     50      0      3
+   Total wire length = 639500 um.
+
+The second pass ran at about 25 minutes, so the run could not reach a clean
+route, fill and GDS in this session, and it was stopped. Global routing had
+held back a flat 25% of every layer. The next run keeps more of M2 and M3
+back, orders the scan chains by clock branch to cut the hold buffers, and
+leaves ``V9`` and ``Pad`` out of the router's view instead of adding a via.
+
+6. What was not run
+===================
+
+No routed database exists, so antenna repair after routing, fill, GDS, the
+hand-off views, the full sign-off run, the layout checks on the final
+database and the scan shift simulation on the routed netlist were not run. A repair for the routed database, not yet part of the
 flow, was tried up to legalization on the tree database with placement
 parasitics. It cleared every hold miss there with 416 buffers on the failing
 pins themselves (four rounds), and left setup at -43.9 ps on 100 endpoints,

@@ -11,21 +11,21 @@ Each run is named by its work folder under ``build/``. Timing is setup at SS
 on ``core_clk`` with placement parasitics, from the project's own timing
 script on the run's last timed database: ideal clocks for the placement runs,
 and the built tree for ``route_run1`` (hold at FF, in ps, from the same
-session). Overflow is from global routing. No run has reached detailed
-routing, so there is no DRC count. Area is the standard-cell area from the
-run's report.
+session). Overflow is from global routing, and DRC is the detailed router's
+count after its first pass, since no run has finished routing. Area is the
+standard-cell area from the run's report.
 
-=============== ======================= ============ ============ ====== ======== ===== =============== ====================================
-Run             Stage reached           WNS (ps)     TNS (ps)     Hold   Overflow DRC   Cell area (um2) Decided
-=============== ======================= ============ ============ ====== ======== ===== =============== ====================================
-size_96         synthesis               --           --           --     --       --    7,565           ``HEADER_COLUMNS`` = 96 (sizing)
-size_128        synthesis               --           --           --     --       --    8,985           (sizing)
-flow_dev/real   detailed placement      -367.7       -70,821      --     --       --    8,719           admission count off the ports
-place_run1       detailed placement      -140.5       -429         --     --       --    8,714           fab_rst_n exception; lane groups
-place_run3       global placement        -256.5       -42,589      --     --       --    --              FIFO chain restored; late settle
-place_run4       detailed placement      -35.8        -1,199       --     --       --    8,746           within the placement target
-route_run1      global routing          -43.8        -2,870       -38.3  0        --    --              scan port buffers; hold limit; router crash
-=============== ======================= ============ ============ ====== ======== ===== =============== ====================================
+============= ====================== ======== ======== ===== ======== ====== =============== =========================================
+Run           Stage reached          WNS (ps) TNS (ps) Hold  Overflow DRC    Cell area (um2) Decided
+============= ====================== ======== ======== ===== ======== ====== =============== =========================================
+size_96       synthesis              --       --       --    --       --     7,565           ``HEADER_COLUMNS`` = 96 (sizing)
+size_128      synthesis              --       --       --    --       --     8,985           (sizing)
+flow_dev/real detailed placement     -367.7   -70,821  --    --       --     8,719           admission count off the ports
+place_run1    detailed placement     -140.5   -429     --    --       --     8,714           fab_rst_n exception; lane groups
+place_run3    global placement       -256.5   -42,589  --    --       --     --              FIFO chain restored; late settle
+place_run4    detailed placement     -35.8    -1,199   --    --       --     8,746           within the placement target
+route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 --              scan port buffers; hold limit; router via
+============= ====================== ======== ======== ===== ======== ====== =============== =========================================
 
 The records of the runs that decided something are in this folder:
 the sizing record (first synthesis and width), the admission timing record

@@ -64,14 +64,16 @@ share, SLVT share, shapes above M7, port register skew) and the hand-off
 views exist as make targets and fail on their damaged inputs; they have not
 run on a routed design.
 
-Open: the detailed router stops with a segmentation fault at the start of
-track assignment. The seven-layer technology keeps `V9` and `Pad` but not
-the via that joined them to M9, and a scratch trial with a temporary via on
-`V9` got past the crash (record of `route_run1`). Until that is solved there
-is no routed database, GDS, hand-off view or full sign-off run, and
-`make final`, `make views` and `make signoff` stop at detailed routing. After
-the tree, setup misses by 43.8 ps in the packet FIFO's leading-run chain and
-112 hold endpoints remain. The static drop estimate misses 3% on both rails
+Open: detailed routing is not finished. The seven-layer technology keeps
+`V9` and `Pad` but not the via that joined them to M9, and the detailed
+router crashed on that cut layer until the flow gave it a stand-in via,
+which the database keeps although no wire uses it. Its first pass then left
+56,018 violations, mostly on M2 and M3, and the run was stopped during the
+second (record of `route_run1`). There is no routed database, GDS, hand-off
+view or full sign-off run yet, so `make final`, `make views` and
+`make signoff` have not completed. After the tree, setup misses by 43.8 ps
+in the packet FIFO's leading-run chain and 112 hold endpoints remain.
+The static drop estimate misses 3% on both rails
 (listed in `signoff/pending`, see the grid record in `runs/`). Two mutants
 survive in the current draw, one in a reset synchronizer's test bypass and
 one in the drain count's extra-beat bookkeeping (the check passes; see the
