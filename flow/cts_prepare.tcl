@@ -46,16 +46,18 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
   set inner  [odb::dbNet_create $block [string map {\[ _ \] {}} $name]_buffered]
 
+  # The port keeps its net, and with it the net's name. A scan_out port
+  # moved to a new net left its name on the inner net, and the written
+  # netlist then drove the port bit twice.
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $inner
+  }
   if { [$bterm getIoType] eq "INPUT" } {
-    foreach iterm [$port_net getITerms] {
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm connect $inner
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $port_net
   }
 
   set pin_box [$bterm getBBox]

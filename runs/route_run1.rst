@@ -137,7 +137,36 @@ held back a flat 25% of every layer. The next run keeps more of M2 and M3
 back, orders the scan chains by clock branch to cut the hold buffers, and
 leaves ``V9`` and ``Pad`` out of the router's view instead of adding a via.
 
-6. What was not run
+6. Own checks on the tree and global route
+==========================================
+
+The project's checks ran on the run's intermediate databases. On the global
+route database (``5_1_grt.odb``) the supply straps take 12.58% of M6 and
+24.48% of M7 tracks, and 1,345 of 75,732 standard cells (1.78%) are SLVT,
+both within their limits.
+
+The port register check on the tree database (``4_1_cts.odb``, placement
+parasitics) fails on ``core_clk``. The mean arrival over all registers is
+363.0 ps at SS and 221.6 ps at FF, and the port registers lie up to 73.7 ps
+(SS, ``u_lookup.meta_e0[158]``) and 54.0 ps (FF,
+``u_output_stage.main_word[504]``) from it, against 47.2 ps. The
+``meta_e0`` registers hang on a clock gate that the tree builder put behind
+four delay buffers while balancing the gated branches. ``fab_clk`` is within
+12.0 ps.
+
+The scan shift simulation on the global route netlist failed on 15 of the 16
+chains, with ``scan_out`` unknown from the first bit out. The buffer before
+each ``scan_out`` port had moved the port to a new net and left the port's
+name on the old one, so the written netlist drove ``scan_out[k]`` from the
+chain's last cell and from the buffer at once. Chain 9 passed only because
+repair had renamed its old net. The port now keeps its net and name and the
+chain's last cell moves instead (``flow/cts_prepare.tcl``); the effect on a
+new tree run is not yet measured. A copy of the global route database with
+the 15 old nets renamed (a scratch edit, not part of the flow) passed the
+same simulation: SCAN PASS on all 16 chains over 1,444 cycles (233 s), so
+the 12,806 hold buffers and the scan port buffers keep every chain intact.
+
+7. What was not run
 ===================
 
 No routed database exists, so antenna repair after routing, fill, GDS, the

@@ -36,7 +36,7 @@ south edge.
 | Fabric clock, setup at SS | 2.5 ns | +805 ps after placement | place_run4, sources of 6d9bf86 |
 | Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | -43.8 ps (TNS -2,870 ps, 104 endpoints, all in the packet FIFO's leading-run chain) | route_run1, f023ab6 |
 | Hold at FF after the tree | >= 0 | -38.3 ps on 112 endpoints, all but a few scan `SI` pins, after 12,806 hold buffers | route_run1, f023ab6 |
-| Port registers from the mean clock arrival | within 5% of the period (47 ps) | -32.3 to +35.8 ps at SS, -27.7 to +34.8 ps at FF (tree trial, before repair) | clock tree record |
+| Port registers from the mean clock arrival | within 5% of the period (47 ps) | 73.7 ps at SS, 54.0 ps at FF: **missed** (-32.3 to +35.8 ps in the tree trial on place_run4) | route_run1, f023ab6; clock tree record |
 | Hold at FF, SS and FF after routing | >= 0 | not measured (detailed routing stops, see below) | |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`) | bench, `make sim` |
 | Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench, `make sim` |
@@ -72,7 +72,12 @@ which the database keeps although no wire uses it. Its first pass then left
 second (record of `route_run1`). There is no routed database, GDS, hand-off
 view or full sign-off run yet, so `make final`, `make views` and
 `make signoff` have not completed. After the tree, setup misses by 43.8 ps
-in the packet FIFO's leading-run chain and 112 hold endpoints remain.
+in the packet FIFO's leading-run chain and 112 hold endpoints remain, and
+the port registers lie up to 73.7 ps from the mean clock arrival against
+47.2 ps. The scan shift simulation failed on the global route netlist
+because each `scan_out` port was driven twice in the written netlist; the
+flow is fixed and a corrected copy passed all 16 chains, but no run has
+rebuilt the tree since.
 The static drop estimate misses 3% on both rails
 (listed in `signoff/pending`, see the grid record in `runs/`). Two mutants
 survive in the current draw, one in a reset synchronizer's test bypass and
