@@ -131,8 +131,9 @@ layers:
    eolKeepOut           0  12993      0   1566      0    522      0    142      0     50      0      3
    Total wire length = 639500 um.
 
-The second pass ran at about 25 minutes, so the run could not reach a clean
-route, fill and GDS in this session, and it was stopped. Global routing had
+The second pass was stopped after 27 minutes, at 60% of the die with
+35,118 violations left, since the run could not reach a clean route, fill
+and GDS in this session. Global routing had
 held back a flat 25% of every layer. The next run keeps more of M2 and M3
 back, orders the scan chains by clock branch to cut the hold buffers, and
 leaves ``V9`` and ``Pad`` out of the router's view instead of adding a via.
