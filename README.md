@@ -37,14 +37,15 @@ south edge.
 | Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | -43.8 ps (TNS -2,870 ps, 104 endpoints, all in the packet FIFO's leading-run chain) | route_run1, f023ab6 |
 | Hold at FF after the tree | >= 0 | -38.3 ps on 112 endpoints, all but a few scan `SI` pins, after 12,806 hold buffers | route_run1, f023ab6 |
 | Port registers from the mean clock arrival | within 5% of the period (47 ps) | 73.7 ps at SS, 54.0 ps at FF: **missed** (-32.3 to +35.8 ps in the tree trial on place_run4) | route_run1, f023ab6; clock tree record |
-| Hold at FF, SS and FF after routing | >= 0 | not measured (detailed routing stops, see below) | |
+| Hold at FF, SS and FF after routing | >= 0 | not measured (detailed routing is not finished, see below) | |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`) | bench, `make sim` |
 | Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench, `make sim` |
 | Cells | about 50,000 | 58,659 at synthesis, 62,623 placed (place_run4), 75,732 after the tree with hold buffers (route_run1) | sizing record, runs above |
 | Starting utilization | 46% | 46.4% after placement (46.0% at the floorplan) | place_run4, sources of 6d9bf86 |
-| SLVT share of cells | <= 35% | 1.8% | place_run4, sources of 6d9bf86 |
-| M7 tracks lost to straps | <= 25% | 24.5% | place_run4, grid record |
-| M6 tracks lost to straps and via pads | <= 15% | 12.6% | place_run4, grid record |
+| SLVT share of cells | <= 35% | 1.78% after global routing (`make check-slvt`) | route_run1, f023ab6 |
+| M7 tracks lost to straps | <= 25% | 24.48% (`make check-tracks`) | route_run1, f023ab6 |
+| M6 tracks lost to straps and via pads | <= 15% | 12.58% (`make check-tracks`) | route_run1, f023ab6 |
+| Scan shift through every chain | 16 of 16 chains | 16 on the placed design; 1 of 16 on the global route netlist: **missed** (fixed in the flow, not rerun) | place_run4; route_run1, f023ab6 |
 | Static IR drop per rail, estimated power | <= 3% (18.9 mV) | VDD 19.3 mV (3.06%), VSS 22.3 mV (3.54%), vectorless: **missed** | place_run4, grid record |
 | Shapes on M8, M9, V7, V8 | none | none in the seven-layer technology; no GDS yet | platform script |
 | Mutants caught | >= 26 of 30, >= 14 of 20 | pass | `make ci` |
@@ -54,8 +55,7 @@ south edge.
 Closed: the specification, the reference model, the full-size RTL at 96
 columns, the self-checking bench (11 runs, all passing), coverage and
 mutants through `signoff`, the four-state reset check, the seven-layer
-platform, the floorplan, grid, scan chains (with a shift simulation through
-every chain) and placement with their checks. The clock trees are built as
+platform, the floorplan, grid, scan chains and placement with their checks. The clock trees are built as
 designed (SRAMs on the register tree through their own buffers, port budgets
 read again after the tree), the scan ports are buffered, and global routing
 finishes without overflow. The clock domain crossings are listed and pass
