@@ -43,6 +43,11 @@ lint: build/lint/kit_stubs.v
 fourstate:
 	scripts/check_fourstate.sh build/fourstate
 
+# No asynchronously asserted reset may reach a synchronous input
+.PHONY: check-reset-tree
+check-reset-tree:
+	scripts/check_reset_tree.sh build/reset_tree
+
 # ------------------------------------------------------------------------------
 # Own checks on the placed design
 # ------------------------------------------------------------------------------
@@ -87,6 +92,8 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
 	$(MAKE) fourstate
 	$(MAKE) fourstate-demo
+	$(MAKE) check-reset-tree-demo
+	$(MAKE) check-reset-tree
 
 ci-layout:
 	$(MAKE) FLOW_THREADS=8 check-flow
@@ -109,6 +116,13 @@ place-check-gp: place-gp
 fourstate-demo:
 	scripts/expect_failure.sh "FOURSTATE FAIL" env FAULT_PATCH=tests/faults/fourstate_count_without_reset.patch \
 	  scripts/check_fourstate.sh build/fourstate_fault
+
+# The reset tree check must fail on RTL whose crossbar takes the asynchronous
+# reset output as a synchronous reset
+.PHONY: check-reset-tree-demo
+check-reset-tree-demo:
+	scripts/expect_failure.sh "RESET_TREE FAIL" env FAULT_PATCH=tests/faults/reset_tree_async_reset.patch \
+	  scripts/check_reset_tree.sh build/reset_tree_fault
 
 # ------------------------------------------------------------------------------
 # Layout picture for the README

@@ -59,6 +59,7 @@
       "+test=workload",
       "+test=lag2",
       "+test=latency",
+      "+test=idle_burst",
       "+test=tables",
       "+test=crossbar",
       "+test=backpressure",

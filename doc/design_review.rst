@@ -12,7 +12,8 @@ and were given only the requirements and the plan. Each finding below is a
 failing case worked through the plan, with the fix taken into the plan and
 the test or run that shows it. Finding R9 was found while the interface
 specification was written, by working the fix of R1 from an idle block, and
-was handled the same way.
+was handled the same way. Finding R10 came from a second reading of the plan
+against the requirements.
 
 1. Findings
 ===========
@@ -117,7 +118,27 @@ Bench runs are named by their ``+test`` value.
      - Admission counts a drain time that includes the pipeline's own fill:
        a packet admitted with count C leaves at max(7, C + 1), and is
        admitted only while C is at most 8.
-     - ``latency`` (back-to-back 64-byte packets from an idle block).
+     - ``latency`` (back-to-back 64-byte packets from an idle block) and
+       ``idle_burst`` (five packets of 61 to 128 bytes from an idle block at
+       every header length and result lags of -2 to 2; five 64-byte packets
+       at H_MAX are admitted at edges 0, 1, 2, 4 and 6 and leave after 7, 8,
+       9, 9 and 9 cycles).
+   * - R10
+     - The reset synchronizer's output falls with ``core_rst_n`` at any
+       point in the cycle and drove the synchronous resets directly. An AHB
+       write entering the lookup pipeline can then see its write flag kept
+       and its address select cleared at one edge, and write the AHB data to
+       another PM entry, which the core reset does not clear. Neither RTL
+       simulation nor static timing shows it.
+     - high
+     - The asynchronously asserted output only closes the ports. Two more
+       flip-flops on the synchronizer's own clock follow it, and the last one
+       drives every synchronous reset, in all three synchronizers. The ports
+       open again two edges later than before, and each reset must be held
+       for two ``fab_clk`` periods.
+     - ``make check-reset-tree`` (no asynchronously reset flip-flop reaches
+       a register input; it fails on the earlier RTL with 266 flip-flops),
+       ``core_reset`` and ``fab_reset`` (release edges).
 
 2. Notes
 ========

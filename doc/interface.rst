@@ -405,22 +405,45 @@ the slot.
 pipeline and the receive side of the fabric interface are reset with it, so
 both streams restart at a packet boundary with no result outstanding.
 
-* It is asserted asynchronously and released through a two-stage
-  synchronizer on ``core_clk``.
+* It is asserted asynchronously. In each clock domain a synchronizer
+  follows its fall at once and its rise at the second edge, and two more
+  flip-flops sample the synchronizer's output and drive the synchronous
+  resets.
 * ``pkt_in_tready``, ``res_ready`` and ``pkt_out_tvalid`` are gated by the
-  synchronizer's output, so they fall in the cycle in which ``core_rst_n``
-  falls, and no transfer completes on these ports at any edge while the core
-  is in reset.
+  synchronizer's asynchronous output, so they fall in the cycle in which
+  ``core_rst_n`` falls. No transfer completes on these ports at any edge
+  while ``core_rst_n`` is low.
 * The lookup pipeline, both FIFOs, the admission count and the output stage
   are emptied. A packet in flight on the output is cut without ``tlast``.
 * The tables keep their contents.
-* A table access whose reply has not arrived gets ERROR, and so does every
-  access taken while the fabric side sees the core in reset: from the fall of
-  ``core_rst_n`` to the second ``fab_clk`` edge after its rise. An access
-  answered ERROR may already have been performed, and software repeats it.
-* ``pkt_in_tready`` and ``res_ready`` rise at the first ``core_clk`` edge at
-  which the core logic is out of reset, the third edge after ``core_rst_n``
-  rises, and a beat and a result offered in that cycle are accepted.
+* Every table access taken while ``core_rst_n`` is low, or at the first four
+  ``fab_clk`` edges after it rises, gets ERROR, except a write of a
+  field-map low word taken at the first or second ``fab_clk`` edge after the
+  fall. That write only loads the AHB slave's staging register, before the
+  slave sees the reset, and completes with OKAY and no wait state like any
+  other. An access that is still
+  waiting for its reply when ``core_rst_n`` falls gets ERROR as well, unless
+  the reply arrives before the AHB slave sees the reset, in which case it
+  completes with OKAY. An access answered ERROR may already have been
+  performed, and software repeats it.
+* ``pkt_in_tready`` and ``res_ready`` rise at the fifth ``core_clk`` edge
+  after ``core_rst_n`` rises, and a beat and a result offered in the cycle
+  that follows are accepted at the sixth edge.
+
+The table gives the edges at which each clock domain acts on a core reset.
+Edges are counted from the change of ``core_rst_n``, edge 1 being the first
+edge of that clock after it. Where ``core_rst_n`` changes within the setup
+window of an edge, every later entry in that column can move one edge
+later.
+
+===================== ============================================ ==========================================
+Change                ``core_clk`` domain                          ``fab_clk`` domain
+===================== ============================================ ==========================================
+``core_rst_n`` falls  ports closed at once, registers reset from   AHB slave sees the reset from edge 3
+                      edge 3
+``core_rst_n`` rises  registers reset up to edge 4, readies high   accesses taken at edges 1 to 4 get ERROR,
+                      from edge 5, first transfer at edge 6        from edge 5 they are performed
+===================== ============================================ ==========================================
 
 6.2 Fabric reset
 ----------------
@@ -431,9 +454,10 @@ asynchronously and released synchronously to ``fab_clk``.
 * The AHB slave takes it directly, with no synchronizer, and accepts a
   transfer in the first cycle after release.
 * While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
-* It is synchronized into the core domain, where it clears the core half of
-  the table bridge and any table access already in the lookup pipeline. The
-  packet path keeps running.
+* It is synchronized into the core domain in the same way as
+  ``core_rst_n``, and clears the core half of the table bridge and any
+  table access already in the lookup pipeline from the third ``core_clk``
+  edge after it falls. The packet path keeps running.
 * An access in progress when it falls is abandoned. It may already have been
   performed.
 
@@ -445,6 +469,13 @@ flip-flops, and the reply comes back the same way. Either reset clears the
 handshake state of both halves (both toggles, their synchronizers and the
 registers that record the last toggle seen), so no stale toggle is read as a
 new request or as a reply after either domain is reset alone.
+
+This holds only for a reset that is long enough to reach the far half
+before the near half runs again. Each reset must therefore stay low for at
+least two ``fab_clk`` periods (5 ns), which for ``fab_rst_n`` means two
+``fab_clk`` edges. A shorter ``core_rst_n`` pulse can replay the
+last table access after release, and a single-edge ``fab_rst_n`` pulse can
+end the first access after release on a stale reply.
 
 7. Test mode
 ============

@@ -159,7 +159,8 @@ period on its way into the core synchronizer.
 ---------------
 
 The tree builder balances each clock with BUFx12, BUFx8 and BUFx4 leaves of
-at most 12 sinks within 25 um, with the clock wires on M4 and M5. It would
+at most 12 sinks within 25 um. Its wires are estimated on M5 and routed on
+M4 to M7. It would
 put the SRAMs on a macro tree of their own, clocked well ahead of the
 registers that talk to them, so their clock pins are held off the builder.
 Each SRAM then gets its own BUFx12 beside its clock pin, fed from the
@@ -168,36 +169,78 @@ after its neighbours, which helps its read paths and costs hold buffers on
 its inputs. The SDC is read again once the tree exists, so that the port
 budgets count from the registers' mean arrival, and only then are setup and
 hold repaired. The port registers must lie within 5% of the period of that
-mean. The clock tree record in ``runs/`` gives the trials.
+mean. The builder balances the gated branches coarsely: on the first full
+tree the metadata input registers lay 74 ps after the mean and the packet
+input registers 59 ps before it. Before the budgets are read, each clock
+gate whose port registers lie more than 30 ps from the mean, and more than
+one buffer's delay off centre, is moved up past the buffer that feeds it or
+behind one more buffer, until no gate moves. Hold repair may
+use the HB1 and HB2 delay cells, which the platform otherwise bars with the
+other weak cells. The clock tree record in ``runs/`` gives the trials.
 
 3.3 Resets
 ----------
 
-The table lists the reset synchronizers. Each asserts asynchronously and
-releases on the second edge of its clock. With ``scan_mode`` high each passes
-its reset pin straight through.
+Each reset synchronizer has four flip-flops on its clock. The first two
+(``stage_first``, ``stage_second``) are cleared asynchronously by the reset
+pin and release on the second edge after it rises. The fall of
+``stage_second`` can come at any point in the cycle, so it has no setup time
+at a register. Two plain flip-flops (``stage_third``, ``stage_fourth``)
+therefore sample it again, and every synchronous reset in the block is
+taken from ``stage_fourth``. ``stage_second`` drives no register. It only
+gates ``pkt_in_tready``, ``res_ready`` and ``pkt_out_tvalid``, together with
+``stage_fourth``, so these ports close in the cycle in which ``core_rst_n``
+falls and stay closed until the logic behind them is out of reset. Inside
+the block, transfers are counted from the ready registers without that
+gate. A beat or result taken between the fall of ``core_rst_n`` and the
+synchronous reset is discarded by that reset. With ``scan_mode`` high both
+outputs pass the reset pin straight through.
 
-======================= =========== ============== =============================================
-Instance                Clock       Source         Resets
-======================= =========== ============== =============================================
-``u_core_reset``        core_clk    ``core_rst_n`` the core packet path
-``u_fab_reset_core``    core_clk    ``fab_rst_n``  the core half of the table bridge
-``u_core_reset_fab``    fab_clk     ``core_rst_n`` the fabric half of the bridge (ERROR replies)
-======================= =========== ============== =============================================
+The table lists the synchronizers and the outputs that are used.
+
+======================= =========== ============== ================================== =============================================
+Instance                Clock       Source         Outputs used                       Resets
+======================= =========== ============== ================================== =============================================
+``u_core_reset``        core_clk    ``core_rst_n`` ``stage_second``, ``stage_fourth`` the core packet path
+``u_fab_reset_core``    core_clk    ``fab_rst_n``  ``stage_fourth``                   the core half of the table bridge
+``u_core_reset_fab``    fab_clk     ``core_rst_n`` ``stage_fourth``                   the fabric half of the bridge (ERROR replies)
+======================= =========== ============== ================================== =============================================
+
+Registers are reset from the third edge after the reset pin falls and run
+again from the fifth edge after it rises, one edge later where the pin
+changes within the setup window of an edge. The interface specification
+gives the resulting cycles at the ports.
 
 ``fab_rst_n`` is taken by the AHB slave directly, as an input timed on
 ``fab_clk``, because an AHB slave must accept a transfer in the first cycle
 after HRESETn rises.
 
+The longer path through the synchronizers sets a minimum reset width, because
+the bridge toggles of section 3.1 must be cleared on one side before the
+other side samples them again. After a short ``core_rst_n`` pulse the fabric
+half clears its request toggle up to three ``fab_clk`` periods after the
+fall (7.5 ns), and the toggle takes up to one ``core_clk`` period (0.943 ns)
+to cross. The core half samples it again at its eighth edge after the rise
+(four edges to release ``stage_fourth``, three more of the bridge's
+handshake hold and one to sample), at least 6.6 ns after the rise. The
+pulse must therefore be longer than 7.5 + 0.943 - 6.6 = 1.84 ns. In the other
+direction, the core half clears its reply toggle up to three ``core_clk``
+periods after ``fab_rst_n`` falls, plus the crossing, 3.77 ns in all, and the
+AHB slave samples it at its first edge out of reset. ``fab_rst_n`` must
+therefore be low at two ``fab_clk`` edges (at least 5 ns). One rule covers
+both: each reset stays low for at least two ``fab_clk`` periods, which
+leaves 3.2 ns on ``core_rst_n`` and 1.2 ns on ``fab_rst_n``.
+
 3.4 Scan and clock gating
 -------------------------
 
-Every flip-flop except the reset synchronizers is a scan flip-flop on one of
-16 chains, 15 on ``core_clk`` and one on ``fab_clk``. ASAP7's scan flip-flops
-have no asynchronous reset, so all functional registers use a synchronous
-reset or none. Clock gates are ASAP7 ICG cells behind one wrapper, with the
-test enable on ``scan_en``. They gate the FIFO entries, the select and header
-registers, the metadata stages and the output register.
+Every flip-flop except the four stages of each reset synchronizer is a scan
+flip-flop on one of 16 chains, 15 on ``core_clk`` and one on ``fab_clk``.
+ASAP7's scan flip-flops have no asynchronous reset, so all functional
+registers use a synchronous reset or none. Clock gates are ASAP7 ICG cells
+behind one wrapper, with the test enable on ``scan_en``. They gate the FIFO
+entries, the select and header registers, the metadata stages and the output
+register.
 
 4. Floorplan
 ============

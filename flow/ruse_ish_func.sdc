@@ -124,10 +124,17 @@ set_output_delay -min 0 {*}[at_mean_arrival fab_clk] [get_ports {scan_out[15]}]
 # ------------------------------------------------------------------------------
 
 set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports core_rst_n]
-# core_rst_n is asynchronous and enters through the reset synchronizer, so a
-# bound of one period stands in for a clocked budget.
+# core_rst_n is asynchronous. It ends at the clear pins of the first two
+# synchronizer stages in both domains, and through their clear arcs at the
+# third stages and the gates of pkt_in_tready, res_ready and pkt_out_tvalid.
+# One period bounds these paths in place of a clocked budget, so the ports
+# close and the third stages see the fall within a cycle of the pin. No
+# functional register is on them. The synchronous resets start at the fourth
+# stages, which are timed as ordinary core_clk and fab_clk registers.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# Asynchronous assertion has no hold relation to core_clk.
+# Both edges of core_rst_n are asynchronous, so neither clock has a hold or
+# removal relation to it. A first stage that releases metastable is resolved
+# by the second.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ------------------------------------------------------------------------------

@@ -63,31 +63,39 @@ module ruse_ish #(
     // Resets
     // ------------------------------------------------------------------------
 
+    wire core_rst_n_async;
     wire core_rst_n_sync;
     wire fab_rst_n_core;
     wire core_rst_n_fab;
     wire bridge_rst_n_core;
 
     ruse_ish_reset_sync u_core_reset (
-        .clk       (core_clk),
-        .rst_n_in  (core_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (core_rst_n_sync)
+        .clk         (core_clk),
+        .rst_n_in    (core_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_n_async (core_rst_n_async),
+        .rst_n_sync  (core_rst_n_sync)
     );
 
+    // The bridge halves have no port to close at once, so these two leave
+    // their asynchronous outputs open.
+    // verilator lint_off PINCONNECTEMPTY
     ruse_ish_reset_sync u_fab_reset_core (
-        .clk       (core_clk),
-        .rst_n_in  (fab_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (fab_rst_n_core)
+        .clk         (core_clk),
+        .rst_n_in    (fab_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_n_async (),
+        .rst_n_sync  (fab_rst_n_core)
     );
 
     ruse_ish_reset_sync u_core_reset_fab (
-        .clk       (fab_clk),
-        .rst_n_in  (core_rst_n),
-        .scan_mode (scan_mode),
-        .rst_n_out (core_rst_n_fab)
+        .clk         (fab_clk),
+        .rst_n_in    (core_rst_n),
+        .scan_mode   (scan_mode),
+        .rst_n_async (),
+        .rst_n_sync  (core_rst_n_fab)
     );
+    // verilator lint_on PINCONNECTEMPTY
 
     assign bridge_rst_n_core = core_rst_n_sync && fab_rst_n_core;
 
@@ -95,20 +103,27 @@ module ruse_ish #(
     // Port handshakes
     // ------------------------------------------------------------------------
 
-    // The synchronizer output falls with core_rst_n, so these ports close in
-    // the same cycle instead of at the next edge.
+    // The asynchronous output closes these ports in the cycle in which
+    // core_rst_n falls, and the synchronous one keeps them closed until the
+    // logic behind them is out of reset. Transfers inside the block are
+    // counted from the ready registers alone, so the asynchronous edge
+    // reaches no register. The block may take a beat or a result in the
+    // cycles before its synchronous reset, and that reset discards it.
+    wire port_open;
     wire beat_ready;
     wire result_ready;
     wire out_valid;
     wire beat_accept;
     wire result_accept;
 
-    assign pkt_in_tready  = beat_ready && core_rst_n_sync;
-    assign res_ready      = result_ready && core_rst_n_sync;
-    assign pkt_out_tvalid = out_valid && core_rst_n_sync;
+    assign port_open = core_rst_n_async && core_rst_n_sync;
 
-    assign beat_accept   = pkt_in_tvalid && pkt_in_tready;
-    assign result_accept = res_valid && res_ready;
+    assign pkt_in_tready  = beat_ready && port_open;
+    assign res_ready      = result_ready && port_open;
+    assign pkt_out_tvalid = out_valid && port_open;
+
+    assign beat_accept   = pkt_in_tvalid && beat_ready;
+    assign result_accept = res_valid && result_ready;
 
     // Scan chains are stitched in implementation
     assign scan_out = 16'd0;

@@ -94,35 +94,37 @@ sdc  = ["flow/ruse_ish_shift.sdc"]
 # Clock domain crossings
 # ------------------------------------------------------------------------------
 
-# Reset synchronizers release on their own clock; scan_mode selects the raw
-# pin in test, which the shift entry covers.
+# Only the first two stages of each reset synchronizer take the raw reset.
+# The third and fourth stages sample the second on the same clock, so they
+# are no crossing, and every synchronous reset comes from the fourth. The
+# shift mode only shifts the chains and is not searched.
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_reset.stage_first", "u_core_reset.stage_second",
           "u_core_reset_fab.stage_first", "u_core_reset_fab.stage_second"]
 modes  = ["func"]
-reason = "core_rst_n asserts asynchronously and releases through a two-flop reset synchronizer in each clock domain"
+reason = "core_rst_n asserts asynchronously into a two-flop reset synchronizer in each clock domain, and two more flip-flops sample its output before any synchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from   = ["fab_rst_n"]
 to     = ["u_fab_reset_core.stage_first", "u_fab_reset_core.stage_second"]
 modes  = ["func"]
-reason = "fab_rst_n releases into core_clk through a two-flop reset synchronizer"
+reason = "fab_rst_n asserts asynchronously into a two-flop reset synchronizer on core_clk, and two more flip-flops sample its output before it clears the bridge"
 
-# Table request and reply toggles. The handshake clear comes from the reset
-# synchronizers and the bridge's own reset hold counter.
+# Table request and reply toggles. The handshake clear comes from the fourth
+# stages of the reset synchronizers and the bridge's own reset hold counter.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_table_port.req_toggle_fab"]
-gated_by = ["u_lookup.u_bridge.reset_hold", "u_fab_reset_core.stage_second", "u_core_reset.stage_second"]
+gated_by = ["u_lookup.u_bridge.reset_hold", "u_fab_reset_core.stage_fourth", "u_core_reset.stage_fourth"]
 reason   = "request toggle into core_clk through u_lookup.u_bridge.u_request_sync"
 
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_lookup.u_bridge.ack_toggle_core"]
-gated_by = ["u_core_reset_fab.stage_second"]
+gated_by = ["u_core_reset_fab.stage_fourth"]
 reason   = "reply toggle into fab_clk through u_table_port.u_ack_sync"
 
 # Request payload and reply data are held from before their toggle moves
@@ -146,3 +148,8 @@ reason = "reply data, loaded into read_data when the synchronized reply toggle c
 patch   = "tests/faults/fourstate_count_without_reset.patch"
 command = "make fourstate"
 says    = "FOURSTATE FAIL"
+
+[[fault]]
+patch   = "tests/faults/reset_tree_async_reset.patch"
+command = "make check-reset-tree"
+says    = "RESET_TREE FAIL"
