@@ -31,10 +31,23 @@ module ruse_ish_packet_fifo (
     // ------------------------------------------------------------------------
 
     reg  [511:0] input_data;
-    reg  [63:0]  input_keep;
+    reg  [63:0]  input_bytes;
     reg          input_last;
     reg          input_valid;
     wire         input_clk;
+
+    // Byte mask of the beat. tkeep counts only on a last beat, and there only
+    // up to its first zero, so a ragged mask becomes its leading run. The run
+    // is formed ahead of the input register, because its carry crosses all 64
+    // lanes and the register fans out to every entry along the strip.
+    reg  [63:0] beat_bytes;
+    integer     lane;
+
+    always @(*) begin
+        beat_bytes[0] = beat_keep[0] || !beat_last;
+        for (lane = 1; lane < 64; lane = lane + 1)
+            beat_bytes[lane] = beat_bytes[lane-1] && (beat_keep[lane] || !beat_last);
+    end
 
     ruse_ish_clock_gate u_input_gate (
         .clk       (core_clk),
@@ -44,9 +57,9 @@ module ruse_ish_packet_fifo (
     );
 
     always @(posedge input_clk) begin
-        input_data <= beat_data;
-        input_keep <= beat_keep;
-        input_last <= beat_last;
+        input_data  <= beat_data;
+        input_bytes <= beat_bytes;
+        input_last  <= beat_last;
     end
 
     always @(posedge core_clk) begin
@@ -54,17 +67,6 @@ module ruse_ish_packet_fifo (
             input_valid <= 1'b0;
         else
             input_valid <= beat_accept;
-    end
-
-    // Byte mask of the beat. tkeep counts only on a last beat, and there only
-    // up to its first zero, so a ragged mask becomes its leading run.
-    reg  [63:0] input_bytes;
-    integer     lane;
-
-    always @(*) begin
-        input_bytes[0] = input_keep[0] || !input_last;
-        for (lane = 1; lane < 64; lane = lane + 1)
-            input_bytes[lane] = input_bytes[lane-1] && (input_keep[lane] || !input_last);
     end
 
     // ------------------------------------------------------------------------
