@@ -83,7 +83,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_scan_chains.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_wire_rc.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 5
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
@@ -109,6 +109,7 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global_setup.tcl
 
 # Timing is repaired after the tree and again on the routed design, so the
 # global route stage only routes.
@@ -123,6 +124,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
 export SKIP_REPORT_METRICS          = 1
 
+# Setup and hold are repaired once more on the routed and extracted design,
+# ahead of the filler cells
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+
 # ------------------------------------------------------------------------------
 # Stage dependencies
 # ------------------------------------------------------------------------------
@@ -136,6 +141,7 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

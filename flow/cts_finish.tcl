@@ -7,14 +7,18 @@ source [file join [file dirname [info script]] place_wire_rc.tcl]
 
 source [file join [file dirname [info script]] cts_finish_sram.tcl]
 
+# The tree as built, for trials on it alone
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
 
 # The budgets count from the registers' mean clock arrival, which exists only
-# now. ORFS has cleared SDC_FILE by this stage, so the path comes as
-# RUSE_ISH_SDC.
+# now. The port registers are drawn to the mean first, since that moves it.
+# ORFS has cleared SDC_FILE by this stage, so the path comes as RUSE_ISH_SDC.
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] cts_port_skew.tcl]
 read_sdc $::env(RUSE_ISH_SDC)
 estimate_parasitics -placement
 report_clock_skew
@@ -25,9 +29,6 @@ report_worst_slack -min
 # Setup and hold repair
 # ------------------------------------------------------------------------------
 
-# The database before repair, for trials on the tree alone
-orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-
 repair_timing_helper -setup
 
 # Hold repair fixed every scan path but a few, where a flip-flop's QN feeds
@@ -35,12 +36,17 @@ repair_timing_helper -setup
 # that changed nothing until it reached its buffer limit (RSZ-0060), which
 # would end the stage. The limit is taken as the end of the repair, and the
 # remaining misses are left to the repair after routing and to sign-off.
+# The platform bars the HB delay cells with the other weak cells. Hold
+# repair may use them, since one replaces two or three buffers on a scan path.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 if { [catch { repair_timing_helper -hold } message] } {
   if { ![string match *RSZ-0060* $message] } {
     error $message
   }
   utl::warn FLW 966 "Hold repair stopped at its buffer limit: $message"
 }
+set_dont_use $hold_cells
 
 detailed_placement
 optimize_mirroring

@@ -1,14 +1,47 @@
 # ==============================================================================
 # cts_prepare.tcl
-# SRAM clock pins held off the tree builder
+# Port registers listed, SRAM clocks held off the tree
 # ==============================================================================
 
 source [file join [file dirname [info script]] place_wire_rc.tcl]
 
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Port registers
+# ------------------------------------------------------------------------------
+
+# Registers that a data input reaches, or that reach a data output, through
+# logic alone. The supply ports are left out, since a fan-in search from VSS
+# crashes OpenSTA (signal 11).
+set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en|scan_in.*|scan_out.*)$}
+set data_inputs {}
+set data_outputs {}
+foreach port [get_ports *] {
+  if { [regexp $excluded [get_name $port]] } {
+    continue
+  }
+  switch [get_property $port direction] {
+    input  { lappend data_inputs $port }
+    output { lappend data_outputs $port }
+  }
+}
+set ::port_register_instances [dict create]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                    [get_fanin -to $data_outputs -startpoints_only -flat]] {
+  if { ![$pin is_top_level_port] } {
+    dict set ::port_register_instances [get_full_name [$pin instance]] 1
+  }
+}
+utl::info FLW 967 "Listed [dict size $::port_register_instances] port registers."
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
 # The tree builder puts macros on a tree of their own, which clocks them well
 # ahead of the registers that they talk to. Their clock pins leave core_clk
 # here and join the register tree's nearest leaf after it is built.
-set block [ord::get_db_block]
 set ::sram_clock_pins {}
 
 foreach inst [$block getInsts] {

@@ -1,0 +1,147 @@
+# ==============================================================================
+# route_eco.tcl
+# Setup and hold repair on the routed design
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Routed parasitics
+# ------------------------------------------------------------------------------
+
+# One extraction serves both corners, since ASAP7 has one set of rules. The
+# SPEF is read for each corner by name, because one read left the fast
+# corner's hold a few ps off.
+proc extract_routed { block } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+extract_routed $block
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ------------------------------------------------------------------------------
+# Setup by threshold swap
+# ------------------------------------------------------------------------------
+
+# LVT and SLVT cells share footprint and pins, so a swap changes no wire
+repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_last_gasp
+
+# ------------------------------------------------------------------------------
+# Hold by delay cells at the failing pins
+# ------------------------------------------------------------------------------
+
+# Stock hold repair splits the driver's loads, and on a QN that feeds both the
+# next SI and setup-critical logic it kept adding buffers that changed
+# nothing. Here a delay cell goes in front of each failing pin alone, where
+# the setup slack of that pin can take it.
+set hold_cell HB1xp67_ASAP7_75t_L
+set hold_master [[ord::get_db] findMaster $hold_cell]
+unset_dont_use [get_lib_cells */$hold_cell]
+set hold_margin_ps 3.0
+set setup_reserve_ps 40.0
+
+# The router tracks the nets changed from here on
+global_route -start_incremental
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed_cells $inst
+  }
+}
+
+set changed_nets [dict create]
+set added 0
+set skipped {}
+for { set round 1 } { $round <= 4 } { incr round } {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
+               -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+  set inserted 0
+  foreach path $paths {
+    set pin [$path pin]
+    set pin_name [get_full_name $pin]
+    if { [$pin is_top_level_port] || [dict exists $skipped $pin_name] } {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if { $setup_slack < $setup_reserve_ps } {
+      dict set skipped $pin_name $setup_slack
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    set old_net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    incr added
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    dict set changed_nets [$old_net getName] 1
+    dict set changed_nets [[$iterm getNet] getName] 1
+    incr inserted
+  }
+  utl::info FLW 980 "Hold round $round: $inserted delay cells."
+  if { $inserted == 0 } {
+    break
+  }
+}
+set_dont_use [get_lib_cells */$hold_cell]
+dict for {pin_name slack} $skipped {
+  utl::warn FLW 981 "Hold miss left at $pin_name: setup slack [format %.1f $slack] ps."
+}
+
+# ------------------------------------------------------------------------------
+# Placement and routing of the new cells
+# ------------------------------------------------------------------------------
+
+if { $added > 0 } {
+  detailed_placement
+  foreach inst $fixed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # The old nets lost a pin and the new ones have none yet
+  dict for {net_name unused} $changed_nets {
+    set net [$block findNet $net_name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  detailed_route {*}$route_args
+  if { [repair_antennas] } {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  if { ![design_is_routed] } {
+    utl::error FLW 982 "Nets are left unrouted after the repair."
+  }
+} else {
+  foreach inst $fixed_cells {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+}
+utl::info FLW 983 "Added $added delay cells, left [dict size $skipped] hold misses."
+
+extract_routed $block
+report_worst_slack -max
+report_worst_slack -min
+report_tns
