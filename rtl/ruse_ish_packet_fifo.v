@@ -31,22 +31,29 @@ module ruse_ish_packet_fifo (
     // ------------------------------------------------------------------------
 
     reg  [511:0] input_data;
-    reg  [63:0]  input_bytes;
+    reg  [63:0]  input_run;
     reg          input_last;
     reg          input_valid;
     wire         input_clk;
 
     // Byte mask of the beat. tkeep counts only on a last beat, and there only
     // up to its first zero, so a ragged mask becomes its leading run. The run
-    // is formed ahead of the input register, because its carry crosses all 64
-    // lanes and the register fans out to every entry along the strip.
-    reg  [63:0] beat_bytes;
+    // crosses all 64 lanes, which span the whole strip, so it is split in
+    // groups of eight lanes. Each group's own run is formed next to its lanes
+    // ahead of the input register, and the groups are joined after it.
+    reg  [63:0] beat_run;
+    reg  [63:0] input_bytes;
+    reg         groups_full;
     integer     lane;
+    integer     group;
 
     always @(*) begin
-        beat_bytes[0] = beat_keep[0] || !beat_last;
-        for (lane = 1; lane < 64; lane = lane + 1)
-            beat_bytes[lane] = beat_bytes[lane-1] && (beat_keep[lane] || !beat_last);
+        for (lane = 0; lane < 64; lane = lane + 1) begin
+            if (lane % 8 == 0)
+                beat_run[lane] = beat_keep[lane] || !beat_last;
+            else
+                beat_run[lane] = beat_run[lane-1] && (beat_keep[lane] || !beat_last);
+        end
     end
 
     ruse_ish_clock_gate u_input_gate (
@@ -57,9 +64,9 @@ module ruse_ish_packet_fifo (
     );
 
     always @(posedge input_clk) begin
-        input_data  <= beat_data;
-        input_bytes <= beat_bytes;
-        input_last  <= beat_last;
+        input_data <= beat_data;
+        input_run  <= beat_run;
+        input_last <= beat_last;
     end
 
     always @(posedge core_clk) begin
@@ -67,6 +74,15 @@ module ruse_ish_packet_fifo (
             input_valid <= 1'b0;
         else
             input_valid <= beat_accept;
+    end
+
+    always @(*) begin
+        groups_full = 1'b1;
+        for (group = 0; group < 8; group = group + 1) begin
+            for (lane = group * 8; lane < group * 8 + 8; lane = lane + 1)
+                input_bytes[lane] = input_run[lane] && groups_full;
+            groups_full = groups_full && input_run[group*8+7];
+        end
     end
 
     // ------------------------------------------------------------------------
