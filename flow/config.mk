@@ -122,11 +122,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # set_routing_layers, so the global route settings are read again there,
 # with a stand-in via for the router on the kept V9 layer.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
+
+# The router ends after 30 passes rather than 64, so that a run that does not
+# converge still ends with a database whose violations can be read.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_REPORT_METRICS          = 1
 
 # Setup and hold are repaired once more on the routed and extracted design,
-# ahead of the filler cells
+# ahead of the filler cells. ROUTE_ECO=0 leaves the routed design as it is.
+ROUTE_ECO ?= 1
+ifeq ($(ROUTE_ECO),1)
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
+endif
 
 # ------------------------------------------------------------------------------
 # Stage dependencies

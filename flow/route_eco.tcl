@@ -67,19 +67,22 @@ set skipped {}
 for { set round 1 } { $round <= 4 } { incr round } {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
                -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+  # The paths go stale at the first edit, so their pins are taken first
+  set failing_pins [lmap path $paths { $path pin }]
   set inserted 0
-  foreach path $paths {
-    set pin [$path pin]
+  set seen [dict create]
+  foreach pin $failing_pins {
     set pin_name [get_full_name $pin]
-    if { [$pin is_top_level_port] || [dict exists $skipped $pin_name] } {
+    if { [$pin is_top_level_port] || [dict exists $skipped $pin_name] || [dict exists $seen $pin_name] } {
       continue
     }
+    dict set seen $pin_name 1
     set setup_slack [get_property $pin slack_max]
     if { $setup_slack < $setup_reserve_ps } {
       dict set skipped $pin_name $setup_slack
       continue
     }
-    set iterm [$block findITerm $pin_name]
+    set iterm [sta::sta_to_db_pin $pin]
     set old_net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     incr added
