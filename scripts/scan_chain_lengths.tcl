@@ -16,8 +16,8 @@ set block [ord::get_db_block]
 # Chain trace
 # ------------------------------------------------------------------------------
 
-# Repair can leave buffers or inverters between stages, so the next SI pin is
-# looked for through them and each inverter is counted.
+# Repair can leave buffers, HB delay cells or inverters between stages, so
+# the next SI pin is looked for through them and each inverter is counted.
 proc next_stages { net } {
   set found {}
   set pending [list [list $net 0]]
@@ -33,7 +33,7 @@ proc next_stages { net } {
       set pin    [[$iterm getMTerm] getName]
       if { $pin eq "SI" } {
         lappend found [list $inst $inversions]
-      } elseif { [regexp {^(BUF|INV)} $master kind] } {
+      } elseif { [regexp {^(BUF|INV|HB)} $master kind] } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lappend pending [list $output [expr {$inversions + ($kind eq "INV")}]]
@@ -55,7 +55,7 @@ proc reaches_port { net name } {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] } {
+      if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
