@@ -123,14 +123,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # with a stand-in via for the router on the kept V9 layer.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
 
-# The router ends after 30 passes rather than 64, so that a run that does not
-# converge still ends with a database whose violations can be read.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The router ends after four passes rather than 64. On runC its first three
+# passes left 43,824, 10,885 and 10,078 violations at 12 to 13 minutes a
+# pass, so a full count of passes would not end within a working session.
+# The run still ends with a database whose violations can be read and
+# repaired.
+export DETAILED_ROUTE_END_ITERATION = 4
 export SKIP_REPORT_METRICS          = 1
 
-# Setup and hold are repaired once more on the routed and extracted design,
-# ahead of the filler cells. ROUTE_ECO=0 leaves the routed design as it is.
-ROUTE_ECO ?= 1
+# ROUTE_ECO=1 repairs setup and hold once more on the routed and extracted
+# design, ahead of the filler cells. It has run only on a placed trial
+# database so far, not on a routed one, so it is off by default.
+ROUTE_ECO ?= 0
 ifeq ($(ROUTE_ECO),1)
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
 endif

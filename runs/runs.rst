@@ -10,9 +10,9 @@ Run table
 Each run is named by its work folder under ``build/``. Timing is setup at SS
 on ``core_clk`` with placement parasitics, from the project's own timing
 script on the run's last timed database: ideal clocks for the placement runs,
-and the built tree for ``route_run1`` (hold at FF, in ps, from the same
-session). Overflow is from global routing, and DRC is the detailed router's
-count after its first pass, since no run has finished routing. Area is the
+and the built tree for ``route_run1``, ``runB`` and ``runC`` (hold at FF, in
+ps, from the same session). Overflow is from global routing, and DRC is the
+detailed router's count after its first pass. Area is the
 standard-cell area from the run's report.
 
 ============= ====================== ======== ======== ===== ======== ====== =============== =========================================
@@ -25,11 +25,15 @@ place_run1    detailed placement     -140.5   -429     --    --       --     8,7
 place_run3    global placement       -256.5   -42,589  --    --       --     --              FIFO chain restored; late settle
 place_run4    detailed placement     -35.8    -1,199   --    --       --     8,746           within the placement target
 route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 --              scan port buffers; hold limit; router via
+runA          clock tree (trials)    --       --       --    --       --     --              port register moves by clock gate
+runB          clock tree, setup      -155.2   -4,515   --    --       --     --              leading-run mask split in lane groups
+runC          see its record         +3.7     0        -8.6  0        43,824 --              run of record
 ============= ====================== ======== ======== ===== ======== ====== =============== =========================================
 
 The records of the runs that decided something are in this folder:
 the sizing record (first synthesis and width), the admission timing record
 (port paths into the admission count), the grid record (static drop on
 the placed design), the clock tree record (tree trials on the placed design)
-and the record of ``route_run1`` (clock tree, global routing and the
-detailed router's crash).
+the record of ``route_run1`` (clock tree, global routing and the
+detailed router's crash) and the record of ``runA``, ``runB`` and ``runC``
+(port registers, the leading-run mask, the tree, routing and sign-off).

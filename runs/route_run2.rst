@@ -1,0 +1,120 @@
+.. ----------------------------------------------------------------------------
+.. route_run2.rst
+.. Second pass through the tree and routing
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run record: runA, runB and runC, to layout
+==========================================
+
+Three runs followed ``route_run1`` on the same outline, each from synthesis
+with the thread count pinned. ``runA`` (sources of 66ee1dd, 8 threads) was
+used for the port register trials on its tree. ``runB`` (159b092, 10 threads)
+stopped in the tree stage on a setup miss that its own RTL change had caused.
+``runC`` (sources of 7ddbee5 with the scan trace of the next commit, 10
+threads to global routing and 14 after) is the run of record.
+
+1. Port registers against the mean arrival
+==========================================
+
+On ``runA``'s tree the port skew check (placement parasitics, one corner a
+session) read:
+
+.. code-block:: text
+
+   core_clk     10829        364.8      1363     306.2     439.3      74.5      47.2
+            farthest from the mean: u_lookup.meta_e0[158]$_DFF_P_/CLK
+   PORT_SKEW FAIL treeA.odb, slow: port registers off the mean by core_clk 74.5 ps (limit 47.2 ps)
+
+A trace of each port register's clock path showed three groups, each behind
+one clock gate. The metadata input registers sat behind
+``u_lookup.u_meta_gate_e0`` and five of the tree builder's delay buffers
+(+28 to +74 ps), the packet input registers behind
+``u_packet_fifo.u_input_gate`` with none (-59 to +16 ps), and the output
+register behind ``u_output_stage.u_main_gate`` (-13 to +67 ps). The
+ungated registers are balanced against the gated branches by a chain of 48
+delay buffers at the root of their own tree.
+
+Three ways of pulling them in were tried on a copy of the tree:
+
+============================================= ===================== ==========================================
+Trial                                         core_clk, SS (ps)     Outcome
+============================================= ===================== ==========================================
+Tree as built                                 -58.6 to +74.5
+Take out the delay buffer above the latest    -57.3 to +75.8        the buffer fed 10,000 registers, so its
+register                                                            loads slowed the net above it
+Move each leaf up or behind a buffer          -30.9 to +453.6       diverged: a leaf taken up the tree drives
+                                                                    its registers over a longer wire
+Move each group's clock gate, never back      -42.4 to +37.7        kept (``flow/cts_port_skew.tcl``)
+============================================= ===================== ==========================================
+
+In ``runC`` the same script made three moves and ended at -60.2 to +54.8 ps
+in the flow's own session. The packet input and output groups each span
+about 100 ps within their gated branch, so no move of the gate can bring
+both ends inside 47.2 ps. On ``runC``'s global route database the port skew
+check reads 59.0 ps at SS and 49.4 ps at FF, against 73.7 and 54.0 ps in
+``route_run1``. The miss stays listed.
+
+2. Packet FIFO leading-run mask
+===============================
+
+``route_run1`` failed setup by 43.8 ps after the tree, all on the path from
+``input_keep`` through the 64-lane leading-run chain into ten FIFO entries.
+``runB`` moved the whole chain ahead of the input register, and its tree
+stage then failed by 155 ps on the new input path:
+
+.. code-block:: text
+
+   final | 6 | 96 | 19 | 0 | 11 | +0.0% | -155.235 | -4514.7 | -1708.9 | 20 | u_packet_fifo.input_bytes\[63\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The chain starts from the port's 380 ps budget and its lanes span the strip.
+The RTL now splits it: each group of eight lanes forms its own run beside
+its pins ahead of the register, and the eight groups are joined after it.
+``runC`` met setup after the tree.
+
+3. Tree stage of runC
+=====================
+
+The table compares the tree stage with that of ``route_run1``. Figures are
+the stage's own reports with placement parasitics, setup at SS and hold at
+FF.
+
+=================================== ===================== ======================
+Figure                              route_run1            runC
+=================================== ===================== ======================
+Setup WNS after repair              -43.8 ps              +3.7 ps
+Setup TNS after repair              -2,870 ps             0
+Hold endpoints before repair        9,792                 8,158
+Hold buffers inserted               12,806                10,838
+Hold WNS after repair               -38.3 ps              -8.6 ps
+Port registers from the mean (SS)   73.7 ps               59.0 ps (own check)
+=================================== ===================== ======================
+
+Hold repair may now use the HB1 and HB2 delay cells, and its margin went
+from 10 to 5 ps. The count of hold buffers fell by 15%, less than hoped,
+because most of the hold endpoints are scan ``SI`` pins whose chain
+neighbours sit on different gated branches. Ordering the chains by branch
+is not done yet.
+
+4. Global routing
+=================
+
+Clock nets may now use M4 to M7, and the global router holds back 0.45 of
+M2 and 0.35 of M3 (0.25 elsewhere). Global routing ended with no overflow
+after two minutes, against 25 minutes of extra iterations in ``route_run1``:
+
+.. code-block:: text
+
+   M2              667960        236634           35.43%             0 /  0 /  0
+   M3              765124        279256           36.50%             0 /  0 /  0
+   M4              828693        241592           29.15%             0 /  0 /  0
+   M5              776772        140514           18.09%             0 /  0 /  0
+   M6              719625        150579           20.92%             0 /  0 /  0
+   M7              592028         27862            4.71%             0 /  0 /  0
+   Total          4350202       1076437           24.74%             0 /  0 /  0
+
+On that database the own checks gave M6 12.55% and M7 24.33% of their
+tracks, and SLVT 2.37% of the cells, all passing. The scan shift simulation
+first failed there, because the chain trace did not follow the new HB
+cells. With that fixed, all 16 chains passed (1,444 cycles).
