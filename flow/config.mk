@@ -129,6 +129,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
 # The run still ends with a database whose violations can be read and
 # repaired.
 export DETAILED_ROUTE_END_ITERATION = 4
+
+# Each round of antenna repair after the router would rerun its passes over
+# the whole block, so the diodes are placed at global routing only and the
+# antenna check judges what is left.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS          = 1
 
 # ROUTE_ECO=1 repairs setup and hold once more on the routed and extracted
