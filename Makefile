@@ -130,7 +130,7 @@ check-reset-tree-demo:
 
 .PHONY: picture
 picture:
-	openroad -python -exit scripts/layout_picture.py $(FLOW_RESULTS)/3_place.odb runs/layout_placed.png 1000
+	openroad -python -exit scripts/layout_picture.py $(FLOW_RESULTS)/6_final.odb runs/layout_routed.png 1000
 
 # A copy with FM0 turned to R180 must fail the floorplan check
 .PHONY: place-check-gp-demo

@@ -75,9 +75,12 @@ foreach bterm [$block getBTerms] {
   if { ![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name] } {
     continue
   }
+  # Names without brackets: an instance named after the port bit was written
+  # escaped to the netlist and SPEF and then not found by name again
+  set plain  [string map {\[ _ \] {}} $name]
   set port_net [$bterm getNet]
-  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
-  set inner  [odb::dbNet_create $block [string map {\[ _ \] {}} $name]_buffered]
+  set buffer [odb::dbInst_create $block $port_buffer ${plain}_buffer]
+  set inner  [odb::dbNet_create $block ${plain}_buffered]
 
   # The port keeps its net, and with it the net's name. A scan_out port
   # moved to a new net left its name on the inner net, and the written

@@ -118,3 +118,69 @@ On that database the own checks gave M6 12.55% and M7 24.33% of their
 tracks, and SLVT 2.37% of the cells, all passing. The scan shift simulation
 first failed there, because the chain trace did not follow the new HB
 cells. With that fixed, all 16 chains passed (1,444 cycles).
+
+5. Detailed routing
+===================
+
+The first routing of ``runC`` was set for 30 passes. Its first three passes
+left 43,824, 10,885 and 10,078 violations at 12 to 13 minutes a pass, and
+it was stopped. The first pass's violations were on M2 and M3 as in
+``route_run1`` (eolKeepOut 9,864 on M2, corner spacing 6,179 and shorts
+4,712 on M3), but there were 22% fewer of them and the pass took 13 minutes
+instead of 36. The router was then run again from the global route
+database with four passes and no antenna repair after it, since each round
+of that repair reruns the passes over the block. The fourth pass cut the
+count from 10,078 to 196:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 196.
+   Viol/Layer          M2     M3     M4
+   Corner Spacing       0      5      1
+   Metal Spacing        0     77      0
+   Recheck             10      7      2
+   Short                2     79      0
+   eolKeepOut          12      1      0
+
+Fill, the final report and the GDS followed without the post-route repair
+stage. On the final database the own checks gave M6 12.55% and M7 24.33% of
+their tracks, SLVT 2.37% of the cells, no shape above M7 in the GDS, and
+the scan shift simulation passed all 16 chains (it fails as it must with one
+chain cut). The port skew check failed at SS with 67.6 ps and passed at FF
+with 46.7 ps.
+
+6. Sign-off
+===========
+
+One full ``signoff run`` (``-j 10 --record``) ran on the final database and
+GDS in 23 minutes and ended ``SIGNOFF FAIL``. It passed lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, crossings, macros, placement,
+grid, corners, constrained, goals and faults. The failed items were:
+
+.. code-block:: text
+
+   structure:unread_input  ahb_htrans[0]
+   routing:shorts          79 shorts, most between M3 signal wires and the M3 rails
+   drc:rule/V1.S.3         107 markers; drc:rule/M3.S.6 1 marker (88 of 440 windows)
+   lvs:shorts              3 shorts: VDD to VSS to _005559_ to _007127_, and two signal pairs
+   power:run, ir:run       error: instance scan_out\[8\]_buffer:Y not found in the parasitics
+   parasitics:SS/TT/FF     64 of 71066 loaded nets without parasitics, the scan port buffers' nets among them
+   slack:setup/func/SS     -56.7 ps, u_lookup.u_field_map[0].u_macro/rd_out[19] to u_lookup.u_bridge.ack_payload_core[19]; 23 endpoints
+   slack:hold/func/FF      -75.6 ps, scan_in[1] to u_packet_fifo.input_data[135]/SI; 289 endpoints (34 at SS)
+   slack:output_hold/FF    -1.1 ps on 8 of 638 pkt_out_tdata ports
+   clocks:port_skew SS/TT  67.6 ps and 54.2 ps (limit 47.15 ps), output stage registers early
+   clocks:slew TT          155 ps on 106 clock pins (limit 60 ps), u_lookup.meta_e3 leaves
+   electrical:slew         122 pins over 320 ps at SS
+   sdc:input_delay/func    scan_in[15] budget 0.471 ns at FF against 0.4715 ns
+
+Three of these had causes outside the layout. The scan port buffers were
+named after the port bit (``scan_out[8]_buffer``), which the netlist and
+SPEF wrote escaped and then could not find again. That emptied the
+parasitics of their 64 nets, made the scan input paths look short to hold,
+and stopped power and IR. ``flow/cts_prepare.tcl`` now names them without
+brackets, and ``flow/eco/rename_port_buffers.tcl`` renamed the 32 buffers
+in ``runC``'s final database without touching any shape. ``ahb_htrans[0]``
+is unread by design and is now listed under ``[[allow]]`` with its reason.
+The budget of chain 15's scan ports is counted from the fab_clk register
+nearest the mean at SS, which lies 0.5 ps off the mean at FF, so it is now
+rounded up by 1 ps.

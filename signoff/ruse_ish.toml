@@ -69,6 +69,15 @@ stage  = "layout"
 reason = "scan flops and chains are added after synthesis; scan_en holds them in capture"
 
 # ------------------------------------------------------------------------------
+# Netlist structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ whenever HTRANS[1] is set, and the slave treats both alike, so HTRANS[0] has no use"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

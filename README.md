@@ -9,10 +9,10 @@ driven by twelve 256x64 field-map SRAMs, and prepends it to the packet on a
 asynchronous clock. The block is built flat on ASAP7 with the metal stack cut
 at M7, at 1.06 GHz.
 
-![Placed design](runs/layout_placed.png)
+![Routed design](runs/layout_routed.png)
 
 The picture, made by `make picture` (`scripts/layout_picture.py`), shows the
-placed design of run `place_run4`: the 14 SRAMs on the
+routed design of run `runC`: the 14 SRAMs on the
 south edge (dark), the M7 straps, and the flip-flops coloured by unit (output
 stage and packet FIFO in blue, header FIFO orange, admission green, lookup
 yellow, crossbar red; unnamed logic grey).
@@ -20,69 +20,56 @@ yellow, crossbar red; unnamed logic grey).
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement. Placement figures are at SS with placement parasitics and ideal
-clocks, and clock tree figures are from run `route_run1` (sources of
-f023ab6) with the tree built and placement parasitics. Nothing here is
-routed in detail or signed off yet.
+measurement. Unless a row says otherwise, figures come from run `runC`
+(sources of 126750f, routed with four router passes and without the
+post-route repair stage), and the sign-off figures from its full
+`signoff run` with extracted parasitics. Paths that touch an SRAM rest on
+the SRAMs' typical-only timing views and are estimates.
 
 The outline that the 46% starting utilization gives is the basis for RTL
 freeze: a die of 394.8 x 102.3 um (core 392.6 x 98.0 um, from 1.08 to
 393.71 um across and 2.16 to 100.17 um up), with the 14 SRAMs along the
 south edge.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, WNS >= 0 (placement: >= -47 ps) | -35.8 ps (TNS -1,199 ps, 54 endpoints) after placement | place_run4, sources of 6d9bf86 |
-| Fabric clock, setup at SS | 2.5 ns | +805 ps after placement | place_run4, sources of 6d9bf86 |
-| Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | -43.8 ps (TNS -2,870 ps, 104 endpoints, all in the packet FIFO's leading-run chain) | route_run1, f023ab6 |
-| Hold at FF after the tree | >= 0 | -38.3 ps on 112 endpoints, all but a few scan `SI` pins, after 12,806 hold buffers | route_run1, f023ab6 |
-| Port registers from the mean clock arrival | within 5% of the period (47 ps) | 73.7 ps at SS, 54.0 ps at FF: **missed** (-32.3 to +35.8 ps in the tree trial on place_run4) | route_run1, f023ab6; clock tree record |
-| Hold at FF, SS and FF after routing | >= 0 | not measured (detailed routing is not finished, see below) | |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`) | bench, `make sim` |
-| Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench, `make sim` |
-| Cells | about 50,000 | 58,659 at synthesis, 62,623 placed (place_run4), 75,732 after the tree with hold buffers (route_run1) | sizing record, runs above |
-| Starting utilization | 46% | 46.4% after placement (46.0% at the floorplan) | place_run4, sources of 6d9bf86 |
-| SLVT share of cells | <= 35% | 1.78% after global routing (`make check-slvt`) | route_run1, f023ab6 |
-| M7 tracks lost to straps | <= 25% | 24.48% (`make check-tracks`) | route_run1, f023ab6 |
-| M6 tracks lost to straps and via pads | <= 15% | 12.58% (`make check-tracks`) | route_run1, f023ab6 |
-| Scan shift through every chain | 16 of 16 chains | 16 on the placed design; 1 of 16 on the global route netlist: **missed** (fixed in the flow, not rerun) | place_run4; route_run1, f023ab6 |
-| Static IR drop per rail, estimated power | <= 3% (18.9 mV) | VDD 19.3 mV (3.06%), VSS 22.3 mV (3.54%), vectorless: **missed** | place_run4, grid record |
-| Shapes on M8, M9, V7, V8 | none | none in the seven-layer technology; no GDS yet | platform script |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | pass | `make ci` |
+| Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | +3.7 ps, TNS 0 (placement parasitics) | runC tree stage |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | -56.7 ps on 23 endpoints, SRAM read data into `u_lookup.u_bridge.ack_payload_core`: **missed** | runC, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | -75.6 ps at FF on 289 endpoints (34 at SS), worst from `scan_in[1]` to an `SI` pin: **missed** | runC, sign-off |
+| Port registers from the mean clock arrival | within 5% of the period (47.2 ps) | 67.6 ps at SS, 46.7 ps at FF (`make check-port-skew`): **missed** at SS | runC, own check |
+| Detailed routing | no violation | 196 after four passes (M3 shorts and spacing): **missed** | runC |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`), 9 from an idle block (`bench_idle_burst_latency_cycles`) | bench |
+| Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench |
+| Cells | about 50,000 | 69,689 standard cells routed, 10,838 of them hold buffers | runC |
+| Starting utilization | 46% | 46.0% at the floorplan | floorplan check |
+| SLVT share of cells | <= 35% | 2.37% (`make check-slvt`) | runC, final database |
+| M7 tracks lost to straps | <= 25% | 24.33% (`make check-tracks`) | runC, final database |
+| M6 tracks lost to straps and via pads | <= 15% | 12.55% (`make check-tracks`) | runC, final database |
+| Shapes on M8, M9, V7, V8 | none | none, highest layer with shapes M7 (`make check-gds-layers`) | runC, final GDS |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 on the global route netlist (1,444 cycles) | runC |
+| Static IR drop per rail | <= 3% (18.9 mV) | see the sign-off record; the vectorless placed estimate was VDD 3.06%, VSS 3.54% | runC; grid record |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | bench |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | `make ci` |
 
 ## Status
 
 Closed: the specification, the reference model, the full-size RTL at 96
-columns, the self-checking bench (11 runs, all passing), coverage and
-mutants through `signoff`, the four-state reset check, the seven-layer
-platform, the floorplan, grid, scan chains and placement with their checks. The clock trees are built as
-designed (SRAMs on the register tree through their own buffers, port budgets
-read again after the tree), the scan ports are buffered, and global routing
-finishes without overflow. The clock domain crossings are listed and pass
-the `crossings` check on the placed netlist. The own layout checks (track
-share, SLVT share, shapes above M7, port register skew) and the hand-off
-views exist as make targets and fail on their damaged inputs; they have not
-run on a routed design.
+columns, the self-checking bench (12 runs, all passing), coverage and
+mutants through `signoff`, the four-state reset check, the reset tree check,
+the seven-layer platform, the floorplan, grid, scan chains and placement
+with their checks, and the clock domain crossings (`crossings` passes on the
+final netlist). The design has been taken once from RTL to a routed and
+streamed database, and one full `signoff run` has completed on it.
 
-Open: detailed routing is not finished. The seven-layer technology keeps
-`V9` and `Pad` but not the via that joined them to M9, and the detailed
-router crashed on that cut layer until the flow gave it a stand-in via,
-which the database keeps although no wire uses it. Its first pass then left
-56,018 violations, mostly on M2 and M3, and the run was stopped during the
-second (record of `route_run1`). There is no routed database, GDS, hand-off
-view or full sign-off run yet, so `make final`, `make views` and
-`make signoff` have not completed. After the tree, setup misses by 43.8 ps
-in the packet FIFO's leading-run chain and 112 hold endpoints remain, and
-the port registers lie up to 73.7 ps from the mean clock arrival against
-47.2 ps. The scan shift simulation failed on the global route netlist
-because each `scan_out` port was driven twice in the written netlist; the
-flow is fixed and a corrected copy passed all 16 chains, but no run has
-rebuilt the tree since.
-The static drop estimate misses 3% on both rails
-(listed in `signoff/pending`, see the grid record in `runs/`). Two mutants
-survive in the current draw, one in a reset synchronizer's test bypass and
-one in the drain count's extra-beat bookkeeping (the check passes; see the
-verification record).
+Open: the routed design is not clean. The router was stopped after four
+passes with 196 violations, and `lvs` finds three shorts among them, one
+between VDD and VSS. Routed setup misses by 56.7 ps on SRAM read paths,
+hold misses on 289 endpoints at FF, 122 pins exceed the slew limit, and 64
+nets carry no or partial parasitics. The port registers lie 67.6 ps from the
+mean arrival at SS. The post-route repair stage (`ROUTE_ECO=1`) exists but
+has run only on a placed trial database. Every miss is listed in
+`signoff/pending` with its figure, and the run record of `runA`, `runB` and
+`runC` in `runs/` gives the causes found so far.
 
 The design is not signed off.
 
