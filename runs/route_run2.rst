@@ -184,3 +184,38 @@ is unread by design and is now listed under ``[[allow]]`` with its reason.
 The budget of chain 15's scan ports is counted from the fab_clk register
 nearest the mean at SS, which lies 0.5 ps off the mean at FF, so it is now
 rounded up by 1 ps.
+
+After the rename, ``signoff run --only
+structure,power,ir,parasitics,slack,electrical,clocks,sdc`` on the same
+database gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 3.4498 % (at most 3), 21.7 mV at u_lookup.u_profile_map.u_macro (185.811, 22.944)
+   FAIL  slack        33 of 42 items passed
+           fail setup/func/SS: -0.056685 ns ... 23 of 22998 endpoints miss
+           fail hold/func/FF: -0.039637 ns (at least 0), u_lookup.meta_e2[95]$_DFF_P_/QN to u_lookup.meta_e3[95]$_DFF_P_/D; 277 of 22996 endpoints miss
+
+The remaining hold misses sit mostly on the metadata delay line, whose
+stages hang on separate gated branches. The setup miss is the SRAM read
+data of the westmost field-map macro travelling to the bridge's reply
+register in the middle of the strip; it rests on the SRAM's typical-only
+view. Neither was repaired after routing: the repair stage
+(``ROUTE_ECO=1``) is written and has run on a placed trial database, but not
+on a routed one.
+
+7. Not run or not checked
+=========================
+
+The post-route repair stage did not run on ``runC``. The router was stopped
+after four passes, not run to convergence. The scan chains are still
+stitched by location, not by clock branch. ``make views`` wrote the GDS,
+LEF, netlist, SPEF, Liberty per corner and SDC of ``runC`` before the
+rename, and its own netlist check then failed, because the 32 bracketed
+buffer names did not match between the written netlist and the database.
+The views were not written again after the rename: with the SDC changed,
+make would have restarted the run from synthesis.

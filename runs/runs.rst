@@ -27,7 +27,7 @@ place_run4    detailed placement     -35.8    -1,199   --    --       --     8,7
 route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 --              scan port buffers; hold limit; router via
 runA          clock tree (trials)    --       --       --    --       --     --              port register moves by clock gate
 runB          clock tree, setup      -155.2   -4,515   --    --       --     --              leading-run mask split in lane groups
-runC          see its record         +3.7     0        -8.6  0        43,824 --              run of record
+runC          final, full sign-off   +3.7     0        -8.6  0        43,824 9,657           run of record (record, section 6)
 ============= ====================== ======== ======== ===== ======== ====== =============== =========================================
 
 The records of the runs that decided something are in this folder:

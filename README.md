@@ -35,7 +35,7 @@ south edge.
 |---|---|---|---|
 | Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | +3.7 ps, TNS 0 (placement parasitics) | runC tree stage |
 | Core clock, setup at SS, routed | 943 ps, WNS >= 0 | -56.7 ps on 23 endpoints, SRAM read data into `u_lookup.u_bridge.ack_payload_core`: **missed** | runC, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | -75.6 ps at FF on 289 endpoints (34 at SS), worst from `scan_in[1]` to an `SI` pin: **missed** | runC, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | -39.6 ps at FF on 277 endpoints (28 at SS), worst on the metadata delay line: **missed** (-75.6 ps in the full run, before the scan port buffers were renamed) | runC, sign-off after the rename |
 | Port registers from the mean clock arrival | within 5% of the period (47.2 ps) | 67.6 ps at SS, 46.7 ps at FF (`make check-port-skew`): **missed** at SS | runC, own check |
 | Detailed routing | no violation | 196 after four passes (M3 shorts and spacing): **missed** | runC |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`), 9 from an idle block (`bench_idle_burst_latency_cycles`) | bench |
@@ -47,7 +47,7 @@ south edge.
 | M6 tracks lost to straps and via pads | <= 15% | 12.55% (`make check-tracks`) | runC, final database |
 | Shapes on M8, M9, V7, V8 | none | none, highest layer with shapes M7 (`make check-gds-layers`) | runC, final GDS |
 | Scan shift through every chain | 16 of 16 chains | 16 of 16 on the global route netlist (1,444 cycles) | runC |
-| Static IR drop per rail | <= 3% (18.9 mV) | see the sign-off record; the vectorless placed estimate was VDD 3.06%, VSS 3.54% | runC; grid record |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VSS 3.45% (21.7 mV, at the profile map SRAM): **missed**; VDD passes | runC, sign-off after the rename |
 | Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | bench |
 | Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | `make ci` |
 
@@ -64,10 +64,14 @@ streamed database, and one full `signoff run` has completed on it.
 Open: the routed design is not clean. The router was stopped after four
 passes with 196 violations, and `lvs` finds three shorts among them, one
 between VDD and VSS. Routed setup misses by 56.7 ps on SRAM read paths,
-hold misses on 289 endpoints at FF, 122 pins exceed the slew limit, and 64
-nets carry no or partial parasitics. The port registers lie 67.6 ps from the
-mean arrival at SS. The post-route repair stage (`ROUTE_ECO=1`) exists but
-has run only on a placed trial database. Every miss is listed in
+hold misses on 277 endpoints at FF, 122 pins exceed the slew limit, the
+VSS drop is 3.45%, and the port registers lie 67.6 ps from the mean arrival
+at SS. The full run also found the scan port buffers' bracketed names lost
+in the SPEF. They are renamed in the flow, and by a rename script in `runC`'s
+database, after which parasitics, structure and power passed. The post-route repair stage (`ROUTE_ECO=1`) exists but
+has run only on a placed trial database. `make views` wrote every hand-off
+view of `runC`, and its own netlist check failed on the bracketed buffer
+names; the views have not been written again since the rename. Every miss is listed in
 `signoff/pending` with its figure, and the run record of `runA`, `runB` and
 `runC` in `runs/` gives the causes found so far.
 
