@@ -193,7 +193,10 @@ database gave:
 
    PASS  structure    7 of 7 items passed
    PASS  parasitics   3 of 3 items passed
-   PASS  power        4 of 4 items passed
+   PASS  power        4 of 4 items passed       (power_mw=84.822)
+   PASS  sdc          21 of 21 items passed
+   FAIL  clocks       12 of 16 items passed     (port skew and clock slew as in the full run)
+   FAIL  electrical   7 of 13 items passed      (123 pins over the slew limit at SS)
    FAIL  ir           1 of 2 items passed
            fail drop/VSS: 3.4498 % (at most 3), 21.7 mV at u_lookup.u_profile_map.u_macro (185.811, 22.944)
    FAIL  slack        33 of 42 items passed
