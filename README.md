@@ -46,7 +46,7 @@ south edge.
 | M7 tracks lost to straps | <= 25% | 24.33% (`make check-tracks`) | runC, final database |
 | M6 tracks lost to straps and via pads | <= 15% | 12.55% (`make check-tracks`) | runC, final database |
 | Shapes on M8, M9, V7, V8 | none | none, highest layer with shapes M7 (`make check-gds-layers`) | runC, final GDS |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 on the global route netlist (1,444 cycles) | runC |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 on the final database (1,444 cycles), and one cut chain fails as it must (`make scan-shift`) | runC, final database |
 | Static IR drop per rail, workload power | <= 3% (18.9 mV) | VSS 3.45% (21.7 mV, at the profile map SRAM): **missed**; VDD passes | runC, sign-off after the rename |
 | Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | bench |
 | Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | `make ci` |
@@ -84,8 +84,8 @@ The test command, which CI runs on a clean clone, is:
     .ci/run
 
 It installs the Debian packages it needs and runs `make ci`: the bench,
-coverage and mutants through `signoff`, the four-state reset check and its
-planted fault, the flow through global placement, `scripts/check_flow.tcl`
+coverage and mutants through `signoff`, the four-state reset check, the
+reset tree check and their planted faults, the flow through global placement, `scripts/check_flow.tcl`
 on the placed database and on four damaged copies, the floorplan and scan
 check, and `signoff run --early` on the placed database.
 
