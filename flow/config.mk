@@ -75,7 +75,7 @@ export SCAN_EXCLUDE_PATTERN = *reset*stage_*
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_wire_rc.tcl
@@ -95,7 +95,7 @@ export TNS_END_PERCENT        = 100
 # built tree, which moves the port budgets to the registers' mean arrival.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 25
+export CTS_CLUSTER_DIAMETER   = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
@@ -111,9 +111,9 @@ export MAX_ROUTING_LAYER     = M7
 export FASTROUTE_TCL         = $(FLOW_DIR)/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global_setup.tcl
 
-# Timing is repaired after the tree and again on the routed design, so the
-# global route stage only routes.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Slew, capacitance and timing are repaired on the global route's
+# parasitics, and again on the routed design.
+export SKIP_INCREMENTAL_REPAIR      = 0
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -123,26 +123,18 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # with a stand-in via for the router on the kept V9 layer.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
 
-# The router ends after four passes rather than 64. On runC its first three
-# passes left 43,824, 10,885 and 10,078 violations at 12 to 13 minutes a
-# pass, so a full count of passes would not end within a working session.
-# The run still ends with a database whose violations can be read and
-# repaired.
-export DETAILED_ROUTE_END_ITERATION = 4
-
 # Each round of antenna repair after the router would rerun its passes over
 # the whole block, so the diodes are placed at global routing only and the
 # antenna check judges what is left.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS          = 1
 
-# ROUTE_ECO=1 repairs setup and hold once more on the routed and extracted
-# design, ahead of the filler cells. It has run only on a placed trial
-# database so far, not on a routed one, so it is off by default.
-ROUTE_ECO ?= 0
-ifeq ($(ROUTE_ECO),1)
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_eco.tcl
-endif
+# The routed and extracted design is repaired once more for slew, setup and
+# hold ahead of the filler cells (ROUTE_ECO=0 leaves that out). The V1
+# keep-outs of the router are removed there in either case.
+ROUTE_ECO ?= 1
+export ROUTE_ECO
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # ------------------------------------------------------------------------------
 # Stage dependencies
@@ -159,5 +151,5 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
-$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl

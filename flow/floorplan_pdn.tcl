@@ -86,11 +86,13 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M7 -width $m7_width -pitch $m7_pitch \
   -spacing [expr {$m7_half_pitch - $m7_width}] -offset $m7_offset -extend_to_boundary
 
-# The cut arrays span the whole strap width. A V1 to V5 cut is 12 to 17 ohm,
-# and with two columns the rail stacks held a tenth of the worst drop. The
-# wider landing pads cost about 5% of the M6 tracks. The cut pitch keeps V6
+# Two cuts a layer. Every stack has a single V5 cut whatever its width,
+# since the kit's M5 to M6 via rule takes one cut on a minimum M5, so wider
+# arrays bought little resistance. Stacks as wide as the strap cost the
+# router about 14 M3 and M5 tracks under every strap, and left its last
+# shorts and the V1 spacing markers at their edges. The cut pitch keeps V6
 # cuts 46 nm apart (pdngen packs them at 34 nm, and the deck asks for 45 nm).
-add_pdn_connect -grid core_grid -layers {M1 M7} -cut_pitch 0.078
+add_pdn_connect -grid core_grid -layers {M1 M7} -cut_pitch 0.078 -max_columns 2
 
 # ------------------------------------------------------------------------------
 # SRAM grid

@@ -4,10 +4,13 @@
 # ==============================================================================
 
 # Chains 0 to 14 take the core_clk flip-flops in vertical strips from west
-# to east, snaking through each strip in bands of rows. Chain 15 takes the
-# fab_clk flip-flops. SDFH has only QN, so each chain inverts at every
-# stage; the shift check accounts for it. The last flip-flop of a chain is
-# never a synchronizer's first stage.
+# to east. Within a strip the flip-flops are taken by clock branch, one clock
+# gate after another, and each branch snakes through the strip in bands of
+# rows. Chained by location alone, the shift path crossed between gated
+# branches at most stages, and each crossing needed hold buffers for the skew
+# between branches. Chain 15 takes the fab_clk flip-flops. SDFH has only QN,
+# so each chain inverts at every stage; the shift check accounts for it. The
+# last flip-flop of a chain is never a synchronizer's first stage.
 
 set block [ord::get_db_block]
 set core_chains 15
@@ -50,17 +53,47 @@ proc clock_root { net } {
   return ""
 }
 
+# The clock gate that drives a clock pin, through any buffers, or the root
+proc clock_branch { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return root
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if { [[$iterm getMTerm] getName] eq "A" && [$iterm getNet] ne "NULL" } {
+        set input [$iterm getNet]
+      }
+    }
+    if { $input eq "" } {
+      return root
+    }
+    set net $input
+  }
+  return root
+}
+
 set domains [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock_net]
   if { ![dict exists $domains $root] } {
     utl::error FLW 951 "Scan flip-flop [$inst getName] is clocked from '$root'."
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $root [list $x $y $inst]
+  dict lappend domains $root [list $x $y $inst [clock_branch $clock_net]]
 }
 
 # ------------------------------------------------------------------------------
@@ -85,15 +118,39 @@ proc snake { flops band_height } {
   return $ordered
 }
 
+# Branches in the order of their mean position along the strip, so that a
+# chain still runs from west to east
+proc by_branch { flops band_height } {
+  set branches [dict create]
+  foreach flop $flops {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $branch]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[snake [dict get $branches [lindex $entry 1]] $band_height]
+  }
+  return [list $ordered [dict size $branches]]
+}
+
 set chains {}
 set core_flops [lsort -integer -index 0 [dict get $domains core_clk]]
 set total [llength $core_flops]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set first [expr {$chain * $total / $core_chains}]
   set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [snake [lrange $core_flops $first $last] $band_height]
+  lassign [by_branch [lrange $core_flops $first $last] $band_height] ordered branches
+  lappend chains $ordered
+  puts [format "Scan: chain %2d takes %3d clock branches" $chain $branches]
 }
-lappend chains [snake [dict get $domains fab_clk] $band_height]
+lappend chains [lindex [by_branch [dict get $domains fab_clk] $band_height] 0]
 
 # ------------------------------------------------------------------------------
 # Stitching

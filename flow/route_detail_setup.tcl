@@ -20,3 +20,10 @@ if { [$tech findVia VIA9Pad_ROUTER] eq "NULL" } {
   }
   $via setDefault
 }
+
+# ------------------------------------------------------------------------------
+# V1 keep-outs at the supply stacks
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_stack_keepout.tcl]
+stack_keepout_add

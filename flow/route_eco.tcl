@@ -4,6 +4,8 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir route_stack_keepout.tcl]
 
 # ------------------------------------------------------------------------------
 # Routed parasitics
@@ -29,12 +31,56 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Cells by name with their footprint and place, to find what the repairs
+# changed. LVT and SLVT cells share a footprint.
+proc cell_snapshot { block } {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
+    dict set cells [$inst getName] [list $footprint {*}[$inst getLocation]]
+  }
+  return $cells
+}
+
+proc hold_cell_count { block } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match {hold*} [$inst getName]] || [string match {HB*} [[$inst getMaster] getName]] } {
+      incr count
+    }
+  }
+  return $count
+}
+
+set cells_before [cell_snapshot $block]
+utl::info FLW 984 "Hold buffers and delay cells before the repair: [hold_cell_count $block]."
+
 # ------------------------------------------------------------------------------
 # Setup by threshold swap
 # ------------------------------------------------------------------------------
 
 # LVT and SLVT cells share footprint and pins, so a swap changes no wire
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_last_gasp
+
+# ------------------------------------------------------------------------------
+# Slew and capacitance on routed parasitics
+# ------------------------------------------------------------------------------
+
+# No repair runs after global routing otherwise, and the routed wires of
+# some long nets gave slews over the limit at the slow corner. Cells that
+# were placed before are locked, so that legalization moves only new and
+# resized ones.
+global_route -start_incremental
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed_cells $inst
+  }
+}
+
+repair_design -slew_margin 10 -cap_margin 10
 
 # ------------------------------------------------------------------------------
 # Hold by delay cells at the failing pins
@@ -49,17 +95,6 @@ set hold_master [[ord::get_db] findMaster $hold_cell]
 unset_dont_use [get_lib_cells */$hold_cell]
 set hold_margin_ps 3.0
 set setup_reserve_ps 40.0
-
-# The router tracks the nets changed from here on
-global_route -start_incremental
-
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend fixed_cells $inst
-  }
-}
 
 set changed_nets [dict create]
 set added 0
@@ -107,7 +142,21 @@ dict for {pin_name slack} $skipped {
 # Placement and routing of the new cells
 # ------------------------------------------------------------------------------
 
-if { $added > 0 } {
+set changed_cells {}
+dict for {name cell} [cell_snapshot $block] {
+  if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell } {
+    lappend changed_cells $name
+  }
+}
+utl::info FLW 986 "Cells added or changed by the repairs: [llength $changed_cells]."
+
+if { [llength $changed_cells] > 0 } {
+  foreach name $changed_cells {
+    set inst [$block findInst $name]
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   foreach inst $fixed_cells {
     $inst setPlacementStatus PLACED
@@ -115,7 +164,17 @@ if { $added > 0 } {
   check_placement -verbose
   global_connect
 
-  # The old nets lost a pin and the new ones have none yet
+  # The old nets lost a pin and the new ones have none yet. Nets on cells
+  # that repair_design added, resized or moved are routed again too.
+  foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+  utl::info FLW 985 "Nets routed again: [dict size $changed_nets]."
   dict for {net_name unused} $changed_nets {
     set net [$block findNet $net_name]
     if { $net ne "NULL" && [$net getWire] ne "NULL" } {
@@ -128,6 +187,8 @@ if { $added > 0 } {
   if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
+  stack_keepout_remove
+  source [file join $flow_dir route_detail_setup.tcl]
   detailed_route {*}$route_args
   if { [repair_antennas] } {
     detailed_route {*}$route_args
@@ -143,6 +204,7 @@ if { $added > 0 } {
   global_route -end_incremental
 }
 utl::info FLW 983 "Added $added delay cells, left [dict size $skipped] hold misses."
+utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
 
 extract_routed $block
 report_worst_slack -max

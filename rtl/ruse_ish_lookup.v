@@ -108,6 +108,7 @@ module ruse_ish_lookup #(
     reg access_e1;
     reg access_e2;
     reg access_e3;
+    reg access_e4;
 
     always @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
@@ -131,11 +132,13 @@ module ruse_ish_lookup #(
             access_e1 <= 1'b0;
             access_e2 <= 1'b0;
             access_e3 <= 1'b0;
+            access_e4 <= 1'b0;
         end else begin
             access_e0 <= access_issue;
             access_e1 <= access_e0;
             access_e2 <= access_e1;
             access_e3 <= access_e2;
+            access_e4 <= access_e3;
         end
     end
 
@@ -286,6 +289,8 @@ module ruse_ish_lookup #(
     reg                 pa_write_e2;
     reg  [FM_COUNT-1:0] fm_enable_e2;
     reg  [FM_COUNT-1:0] fm_write_e2;
+    reg  [FM_COUNT-1:0] fm_read_e2;
+    reg  [FM_COUNT-1:0] fm_read_e3;
     wire                access_live_e1;
     wire [FM_COUNT-1:0] fm_access_e1;
 
@@ -298,11 +303,15 @@ module ruse_ish_lookup #(
             pa_write_e2  <= 1'b0;
             fm_enable_e2 <= {FM_COUNT{1'b0}};
             fm_write_e2  <= {FM_COUNT{1'b0}};
+            fm_read_e2   <= {FM_COUNT{1'b0}};
+            fm_read_e3   <= {FM_COUNT{1'b0}};
         end else begin
             pa_enable_e2 <= valid_e1 | (access_live_e1 & request_pa);
             pa_write_e2  <= access_live_e1 & request_pa & request_write;
             fm_enable_e2 <= {FM_COUNT{valid_e1}} | fm_access_e1;
             fm_write_e2  <= fm_access_e1 & {FM_COUNT{request_write}};
+            fm_read_e2   <= fm_access_e1 & {FM_COUNT{~request_write}};
+            fm_read_e3   <= fm_read_e2;
         end
     end
 
@@ -348,6 +357,9 @@ module ruse_ish_lookup #(
     // Selects, length and type, E4
     // ------------------------------------------------------------------------
 
+    // The select register beside each field map also holds the read data of
+    // a table access, so that the reply leaves the macro row from a register.
+    // Taken straight from the macro, it missed setup across the strip.
     generate
         for (m = 0; m < FM_COUNT; m = m + 1) begin : g_select
             wire        select_clk;
@@ -355,7 +367,7 @@ module ruse_ish_lookup #(
 
             ruse_ish_clock_gate u_select_gate (
                 .clk       (core_clk),
-                .enable    (valid_e3),
+                .enable    (valid_e3 | fm_read_e3[m]),
                 .scan_en   (scan_en),
                 .gated_clk (select_clk)
             );
@@ -390,8 +402,8 @@ module ruse_ish_lookup #(
     // Read data for the table port
     // ------------------------------------------------------------------------
 
-    // PM read data is taken at E2 and held, PA and FM read data at E4. The
-    // reply toggles at E4 for every access.
+    // PM read data is taken at E2, PA read data at E4 and FM read data from
+    // the select registers at E5. The reply toggles at E5 for every access.
     reg [31:0] fm_word;
     integer    macro;
 
@@ -399,7 +411,7 @@ module ruse_ish_lookup #(
         fm_word = 32'd0;
         for (macro = 0; macro < FM_COUNT; macro = macro + 1) begin
             if (request_macro_hit[macro]) begin
-                fm_word = fm_word | (request_word ? fm_read_data[64*macro+63 -: 32] : fm_read_data[64*macro+31 -: 32]);
+                fm_word = fm_word | (request_word ? sel[64*macro+63 -: 32] : sel[64*macro+31 -: 32]);
             end
         end
     end
@@ -414,7 +426,8 @@ module ruse_ish_lookup #(
         end
     end
 
-    assign reply_load = ~request_write & ((access_e1 & request_pm) | (access_e3 & ~request_pm));
-    assign reply_done = access_e3;
+    assign reply_load = ~request_write & ((access_e1 & request_pm) | (access_e3 & request_pa) |
+                                          (access_e4 & ~request_pm & ~request_pa));
+    assign reply_done = access_e4;
 
 endmodule

@@ -28,7 +28,7 @@ module ruse_ish_output_stage (
 
     localparam WIDTH = 585;
 
-    reg  [WIDTH-1:0] main_word;
+    wire [WIDTH-1:0] main_word;
     reg  [WIDTH-1:0] skid_word;
     reg              skid_valid;
 
@@ -54,18 +54,47 @@ module ruse_ish_output_stage (
     // Output register
     // ------------------------------------------------------------------------
 
-    wire main_clk;
+    // One clock gate for each group of eight lanes, as at the packet input,
+    // so that each group of port registers hangs on a short branch. Group 7
+    // also takes tlast and tuser.
+    wire [WIDTH-1:0] main_next;
 
-    ruse_ish_clock_gate u_main_gate (
-        .clk       (core_clk),
-        .enable    (main_load),
-        .scan_en   (scan_en),
-        .gated_clk (main_clk)
-    );
+    assign main_next = skid_valid ? skid_word : beat_word;
 
-    always @(posedge main_clk) begin
-        main_word <= skid_valid ? skid_word : beat_word;
-    end
+    genvar lane_group;
+
+    generate
+        for (lane_group = 0; lane_group < 8; lane_group = lane_group + 1) begin : g_main
+            wire        group_clk;
+            reg  [63:0] group_data;
+            reg  [7:0]  group_keep;
+
+            ruse_ish_clock_gate u_main_gate (
+                .clk       (core_clk),
+                .enable    (main_load),
+                .scan_en   (scan_en),
+                .gated_clk (group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                group_data <= main_next[64*lane_group +: 64];
+                group_keep <= main_next[512+8*lane_group +: 8];
+            end
+
+            assign main_word[64*lane_group +: 64]   = group_data;
+            assign main_word[512+8*lane_group +: 8] = group_keep;
+
+            if (lane_group == 7) begin : g_tail
+                reg [8:0] group_tail;
+
+                always @(posedge group_clk) begin
+                    group_tail <= main_next[WIDTH-1:576];
+                end
+
+                assign main_word[WIDTH-1:576] = group_tail;
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Skid register

@@ -30,11 +30,10 @@ module ruse_ish_packet_fifo (
     // Input register
     // ------------------------------------------------------------------------
 
-    reg  [511:0] input_data;
-    reg  [63:0]  input_run;
-    reg          input_last;
+    wire [511:0] input_data;
+    wire [63:0]  input_run;
+    wire         input_last;
     reg          input_valid;
-    wire         input_clk;
 
     // Byte mask of the beat. tkeep counts only on a last beat, and there only
     // up to its first zero, so a ragged mask becomes its leading run. The run
@@ -56,18 +55,44 @@ module ruse_ish_packet_fifo (
         end
     end
 
-    ruse_ish_clock_gate u_input_gate (
-        .clk       (core_clk),
-        .enable    (beat_accept),
-        .scan_en   (scan_en),
-        .gated_clk (input_clk)
-    );
+    // One clock gate for each group of eight lanes, placed beside its lanes.
+    // A single gate for the whole register gave a branch across the strip,
+    // whose own spread broke the skew limit at the port registers. Group 7
+    // also takes tlast.
+    genvar lane_group;
 
-    always @(posedge input_clk) begin
-        input_data <= beat_data;
-        input_run  <= beat_run;
-        input_last <= beat_last;
-    end
+    generate
+        for (lane_group = 0; lane_group < 8; lane_group = lane_group + 1) begin : g_input
+            wire        group_clk;
+            reg  [63:0] group_data;
+            reg  [7:0]  group_run;
+
+            ruse_ish_clock_gate u_input_gate (
+                .clk       (core_clk),
+                .enable    (beat_accept),
+                .scan_en   (scan_en),
+                .gated_clk (group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                group_data <= beat_data[64*lane_group +: 64];
+                group_run  <= beat_run[8*lane_group +: 8];
+            end
+
+            assign input_data[64*lane_group +: 64] = group_data;
+            assign input_run[8*lane_group +: 8]    = group_run;
+
+            if (lane_group == 7) begin : g_last
+                reg group_last;
+
+                always @(posedge group_clk) begin
+                    group_last <= beat_last;
+                end
+
+                assign input_last = group_last;
+            end
+        end
+    endgenerate
 
     always @(posedge core_clk) begin
         if (!core_rst_n_sync)
