@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
+set m7    [$tech findLayer M7]
 
 # ------------------------------------------------------------------------------
 # M6 straps
@@ -69,13 +70,91 @@ foreach {net_name first_row} $m6_rows {
 }
 
 # ------------------------------------------------------------------------------
+# Second VSS strap over the profile SRAMs
+# ------------------------------------------------------------------------------
+
+# Each 8.36 um profile SRAM lies under a single VSS strap, which carried all
+# of its current to the south edge and gave the block's worst VSS drop. A
+# second strap is added over each, from the south edge to the macro's top,
+# with copies of the first strap's stacks onto the macro's M4 pins. It sits
+# midway between two straps, on the side away from the macro's pins.
+set vss [$block findNet VSS]
+set m7_pitch_dbu [ord::microns_to_dbu $::env(M7_STRAP_PITCH)]
+set edge_margin  [ord::microns_to_dbu 0.5]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeram7_256x32" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      set pin_x [expr {$pin_x + ([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+      incr pins
+    }
+  }
+  set pin_x [expr {$pin_x / $pins}]
+
+  # The first strap and the stacks on it
+  set strap ""
+  set stacks {}
+  foreach swire [$vss getSWires] {
+    foreach sbox [$swire getWires] {
+      set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if { $centre <= [$box xMin] || $centre >= [$box xMax] } {
+        continue
+      }
+      if { ![$sbox isVia] && [$sbox getTechLayer] eq $m7 } {
+        set strap $sbox
+      } elseif { [$sbox isVia] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax] } {
+        lappend stacks $sbox
+      }
+    }
+  }
+  if { $strap eq "" || [llength $stacks] == 0 } {
+    utl::error FLW 943 "No VSS strap with stacks over [$inst getName]."
+  }
+
+  set strap_centre [expr {([$strap xMin] + [$strap xMax]) / 2}]
+  set best ""
+  foreach shift [list [expr {-$m7_pitch_dbu / 4}] [expr {$m7_pitch_dbu / 4}]] {
+    set centre [expr {$strap_centre + $shift}]
+    if { $centre - [$strap getDX] / 2 - $edge_margin < [$box xMin] ||
+         $centre + [$strap getDX] / 2 + $edge_margin > [$box xMax] } {
+      continue
+    }
+    if { $best eq "" || abs($centre - $pin_x) > abs($best + $strap_centre - $pin_x) } {
+      set best $shift
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 944 "No room for a second VSS strap over [$inst getName]."
+  }
+
+  set swire [odb::dbSWire_create $vss ROUTED]
+  odb::dbSBox_create $swire $m7 [expr {[$strap xMin] + $best}] [$die yMin] \
+    [expr {[$strap xMax] + $best}] [$box yMax] STRIPE
+  foreach stack $stacks {
+    lassign [$stack getViaXY] x y
+    set via [$stack getBlockVia]
+    if { $via eq "NULL" } {
+      odb::dbSBox_create $swire [$stack getTechVia] [expr {$x + $best}] $y STRIPE
+    } else {
+      odb::dbSBox_create $swire $via [expr {$x + $best}] $y STRIPE
+    }
+  }
+  puts [format "Grid: second VSS strap over %s at x %.3f um, %d vias" [$inst getName] \
+    [ord::dbu_to_microns [expr {$strap_centre + $best}]] [llength $stacks]]
+}
+
+# ------------------------------------------------------------------------------
 # Supply pins
 # ------------------------------------------------------------------------------
 
 # The chip grid feeds the block only on M7, at both ends of every strap. A pin
 # is a strap's last micron inside the die.
 set pin_length [ord::microns_to_dbu 1.0]
-set m7 [$tech findLayer M7]
 set die_y0 [$die yMin]
 set die_y1 [$die yMax]
 
