@@ -166,4 +166,6 @@ signoff: final views
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) fourstate-demo || status=1; \
+	$(MAKE) check-reset-tree || status=1; \
+	$(MAKE) check-reset-tree-demo || status=1; \
 	exit $$status

@@ -82,3 +82,36 @@ check-layout-demo:
 	  $(call check_gds_layers,$(CHECK_BAD_DIR)/m8_rectangle.gds)
 	scripts/expect_failure.sh "farthest from the mean: $$(cat $(CHECK_BAD_DIR)/late_clock_pin.txt)" \
 	  $(call check_port_skew,$(CHECK_BAD_DIR)/late_clock_pin.odb,slow,)
+
+# ------------------------------------------------------------------------------
+# Hand-off reports
+# ------------------------------------------------------------------------------
+
+TRACK_SHARE_REPORT ?= runs/track_share.rpt
+GDS_LAYERS_REPORT  ?= runs/gds_layers.rpt
+
+# $(1) database or GDS, $(2) report
+report_track_share = env TRACK_REPORT=$(2) CHECK=tracks LAYOUT_ODB=$(1) $(CHECK_OPENROAD) scripts/check_layout.tcl
+report_gds_layers  = $(call check_gds_layers,$(1)) --report $(2)
+
+.PHONY: report-track-share report-gds-layers report-demo
+
+report-track-share:
+	$(call report_track_share,$(CHECK_ODB),$(TRACK_SHARE_REPORT))
+
+report-gds-layers:
+	$(call report_gds_layers,$(CHECK_GDS),$(GDS_LAYERS_REPORT))
+
+# Both reports must fail, and say so, on a database with more M7 straps and
+# on a GDS with one M8 box. Their tables go to the damaged inputs' folder.
+report-demo:
+	mkdir -p $(CHECK_BAD_DIR)
+	env LAYOUT_ODB=$(CHECK_ODB) PLATFORM_DIR=$(PLATFORM_OUT) BAD_DIR=$(CHECK_BAD_DIR) \
+	  $(CHECK_OPENROAD) scripts/make_bad_layout.tcl
+	$(CHECK_PYTHON) scripts/make_bad_gds.py $(CHECK_GDS) $(CHECK_BAD_DIR)/m8_rectangle.gds --tech $(CHECK_TECH)
+	scripts/expect_failure.sh "over the limit on M7" \
+	  $(call report_track_share,$(CHECK_BAD_DIR)/extra_m7_straps.odb,$(CHECK_BAD_DIR)/track_share.rpt)
+	grep '^Result    FAIL' $(CHECK_BAD_DIR)/track_share.rpt
+	scripts/expect_failure.sh "M8 (GDS 80)" \
+	  $(call report_gds_layers,$(CHECK_BAD_DIR)/m8_rectangle.gds,$(CHECK_BAD_DIR)/gds_layers.rpt)
+	grep '^Result    FAIL' $(CHECK_BAD_DIR)/gds_layers.rpt

@@ -52,6 +52,10 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 
 export CORE_FILL        = 0.46
 export CORE_ASPECT      = 4.0
+
+# Outline frozen with the RTL: the die that a fill of 46% gave on runC
+export OUTLINE_DIE      = 0 0 394.632 102.330
+export OUTLINE_CORE     = 1.080 2.160 393.552 100.170
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_scan.tcl
 export IO_CONSTRAINTS     = $(FLOW_DIR)/floorplan_pins.tcl

@@ -1,16 +1,17 @@
 # ==============================================================================
 # floorplan_outline.tcl
-# Core outline from the synthesized cell area
+# Frozen outline and the fill it gives
 # ==============================================================================
 
-# The outline is set before initialize_floorplan, from the netlist as read:
+# The outline was first sized from the netlist as read:
 #
 #   A      = cell area after the scan swap + macro area
 #   W_row  = west-east span of the macro row (floorplan_macros.tcl)
 #   W      = max(sqrt(CORE_ASPECT * A / CORE_FILL), W_row), on the site grid
 #   H      = A / (CORE_FILL * W), on the row grid
 #
-# so that cells and macros fill CORE_FILL of the core at the start.
+# and is now frozen at OUTLINE_DIE and OUTLINE_CORE. The sizing is still
+# reported, with the fill that the frozen core gives.
 
 source [file join [file dirname [info script]] floorplan_util.tcl]
 
@@ -69,16 +70,17 @@ set height    [expr {round($height / $row_height) * $row_height}]
 
 # Eight rows (2.16 um) put the core edge on the M4 track grid too, so that
 # macros flush with it have their pins on track.
-set margin_x [expr {20 * $site_width}]
-set margin_y [expr {8 * $row_height}]
-
-set core_x1 [expr {$margin_x + $width}]
-set core_y1 [expr {$margin_y + $height}]
-set die_x1  [expr {$core_x1 + $margin_x}]
-set die_y1  [expr {$core_y1 + $margin_y}]
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y $core_x1 $core_y1]
-set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $die_x1 $die_y1]
+# The outline is held at RTL freeze to the one that the starting fill gave
+# then. The fill computed here is only reported against it.
+puts [format "Outline: computed core %.3f x %.3f um for a fill of %.1f%%" $width $height [expr {100.0 * $fill}]]
+set ::env(CORE_AREA) $::env(OUTLINE_CORE)
+set ::env(DIE_AREA)  $::env(OUTLINE_DIE)
+lassign $::env(OUTLINE_CORE) core_x0 core_y0 core_x1 core_y1
+set width  [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+if { $width < $row_span } {
+  utl::error FLW 945 [format "The macro row of %.2f um does not fit the core of %.3f um." $row_span $width]
+}
 
 # ------------------------------------------------------------------------------
 # Report

@@ -91,3 +91,8 @@ place-check-demo: place
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/scripts/make_bad_placement.tcl) RUN_LOG_NAME_STEM=make_bad_placement
 	! PLACED_ODB=$(FLOW_RESULTS)/3_place_flipped.odb \
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_flipped
+
+# One ORFS target without its prerequisites, to restart a single stage on the
+# databases at hand (make orfs-do-5_3_fillcell)
+orfs-%:
+	$(ORFS) $*

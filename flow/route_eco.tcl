@@ -55,6 +55,18 @@ proc hold_cell_count { block } {
 set cells_before [cell_snapshot $block]
 utl::info FLW 984 "Hold buffers and delay cells before the repair: [hold_cell_count $block]."
 
+# The global router follows every cell change from here on. Without it, its
+# database callback crashed in the first swap (signal 11 in addDirtyNet).
+global_route -start_incremental
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend fixed_cells $inst
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Setup by threshold swap
 # ------------------------------------------------------------------------------
@@ -70,16 +82,6 @@ repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_las
 # some long nets gave slews over the limit at the slow corner. Cells that
 # were placed before are locked, so that legalization moves only new and
 # resized ones.
-global_route -start_incremental
-
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend fixed_cells $inst
-  }
-}
-
 repair_design -slew_margin 10 -cap_margin 10
 
 # ------------------------------------------------------------------------------
@@ -108,7 +110,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   set seen [dict create]
   foreach pin $failing_pins {
     set pin_name [get_full_name $pin]
-    if { [$pin is_top_level_port] || [dict exists $skipped $pin_name] || [dict exists $seen $pin_name] } {
+    if { [dict exists $skipped $pin_name] || [dict exists $seen $pin_name] } {
       continue
     }
     dict set seen $pin_name 1
@@ -117,6 +119,35 @@ for { set round 1 } { $round <= 4 } { incr round } {
       dict set skipped $pin_name $setup_slack
       continue
     }
+
+    # An output port gets its delay cell on the net from the port buffer
+    if { [$pin is_top_level_port] } {
+      set bterm [$block findBTerm $pin_name]
+      set old_net [$bterm getNet]
+      set driver ""
+      foreach iterm [$old_net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "" } {
+        dict set skipped $pin_name $setup_slack
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      incr added
+      insert_buffer -buffer_cell $hold_cell -net [get_nets [$old_net getName]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      foreach iterm [[$block findInst eco_hold_$added] getITerms] {
+        if { [$iterm getNet] ne "NULL" } {
+          dict set changed_nets [[$iterm getNet] getName] 1
+        }
+      }
+      incr inserted
+      continue
+    }
+
     set iterm [sta::sta_to_db_pin $pin]
     set old_net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y

@@ -29,12 +29,16 @@ if { $master eq "NULL" } {
 # names are taken from the text.
 set top_number [[$tech findLayer M7] getNumber]
 set stream [open $lef_file]
+set text [read $stream]
 set layer_names {}
-foreach {line name} [regexp -all -inline -line {^\s*LAYER\s+(\S+)} [read $stream]] {
+foreach {line name} [regexp -all -inline -line {^\s*LAYER\s+(\S+)} $text] {
   lappend layer_names $name
 }
 close $stream
 set layer_names [lsort -unique $layer_names]
+if { [regexp {\mVIA9Pad_ROUTER\M} $text] } {
+  error "$lef_file carries the router's stand-in via VIA9Pad_ROUTER"
+}
 foreach name $layer_names {
   set layer [$tech findLayer $name]
   if { $layer eq "NULL" } {
@@ -59,13 +63,24 @@ if { [$master getWidth] != [$die dx] || [$master getHeight] != [$die dy] } {
   error "macro size [$master getWidth] x [$master getHeight] differs from the die [$die dx] x [$die dy]"
 }
 
+# A pin is matched by direction, use and the layers of its shapes
+proc pin_layers { pins method } {
+  set layers {}
+  foreach pin $pins {
+    foreach box [$pin $method] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 set ports {}
 foreach bterm [$block getBTerms] {
-  dict set ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType]]
+  dict set ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] [pin_layers [$bterm getBPins] getBoxes]]
 }
 set pins {}
 foreach mterm [$master getMTerms] {
-  dict set pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType]]
+  dict set pins [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [pin_layers [$mterm getMPins] getGeometry]]
 }
 set mismatches 0
 dict for {name port} $ports {
@@ -86,7 +101,16 @@ foreach name [dict keys $pins] {
 if { $mismatches > 0 } {
   error "$mismatches pin mismatches between $lef_file and $odb_file"
 }
-puts "[dict size $pins] pins match the ports"
+set signal_pins 0
+dict for {name pin} $pins {
+  if { [lindex $pin 1] eq "SIGNAL" } {
+    incr signal_pins
+    if { [lindex $pin 2] ne "M5" } {
+      error "signal pin $name is on [lindex $pin 2], not M5"
+    }
+  }
+}
+puts "[dict size $pins] pins match the [dict size $ports] ports, $signal_pins signal pins all on M5"
 
 # ------------------------------------------------------------------------------
 # Supply pins
@@ -115,6 +139,37 @@ foreach name {VDD VSS} {
     error "$name is not pinned on both the north and the south edge"
   }
   puts "$name: [dict get $edges north] shapes north, [dict get $edges south] south, all on M7"
+}
+
+# ------------------------------------------------------------------------------
+# Obstructions
+# ------------------------------------------------------------------------------
+
+# Every routing layer up to M7 is blocked over the whole outline, so the top
+# has no route across the block.
+set covered {}
+foreach box [$master getObstructions] {
+  if { [$box xMin] <= 0 && [$box yMin] <= 0 &&
+       [$box xMax] >= [$master getWidth] && [$box yMax] >= [$master getHeight] } {
+    lappend covered [[$box getTechLayer] getName]
+  }
+}
+foreach layer [$tech getLayers] {
+  if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[$tech findLayer M7] getRoutingLevel] &&
+       [$layer getName] ni $covered } {
+    error "[$layer getName] has no obstruction over the whole outline"
+  }
+}
+puts "obstructions over the whole outline on [join [lsort -unique $covered] {, }]"
+
+# ------------------------------------------------------------------------------
+# Router via
+# ------------------------------------------------------------------------------
+
+# The database keeps the detailed router's stand-in via on V9, which no view
+# may carry. The text was searched above.
+if { [[$design_db getTech] findVia VIA9Pad_ROUTER] ne "NULL" } {
+  puts "VIA9Pad_ROUTER is defined in $odb_file and absent from $lef_file"
 }
 
 puts "LEF check passed: $lef_file"

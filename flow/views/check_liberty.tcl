@@ -1,25 +1,146 @@
 # ==============================================================================
 # check_liberty.tcl
-# Slow and fast timing models compared arc by arc
+# Timing models per corner, pins, arcs and delays
 # ==============================================================================
 
 source [file join [file dirname [info script]] files.tcl]
 
-set design  $::env(DESIGN_NAME)
-set period  943
-set corners {slow fast}
+set design      $::env(DESIGN_NAME)
+set liberty_dir $::env(VIEWS_LIBERTY_DIR)
+set period      943
+
+# Corner, voltage and temperature of the cell libraries at each corner
+set corners {
+  slow    {SS 0.63 100}
+  typical {TT 0.7  25}
+  fast    {FF 0.77 0}
+}
 
 # ------------------------------------------------------------------------------
-# One instance of the model at both corners
+# Ports of the netlist
 # ------------------------------------------------------------------------------
 
-# Both models name their cell after the block, so they are read as the two
-# corners of one library rather than as two libraries.
-define_corners {*}$corners
-foreach corner $corners {
-  set lib_file [file join $::env(VIEWS_DIR) ${design}_$corner.lib]
+set netlist_file $::env(VIEWS_NETLIST)
+need_file $netlist_file
+set stream [open $netlist_file]
+set header ""
+while { [gets $stream line] >= 0 && ![string match "*);*" $line] } {
+}
+while { [gets $stream line] >= 0 && [regexp {^\s*(input|output|inout)\s} $line] } {
+  append header $line "\n"
+}
+close $stream
+
+set ports {}
+foreach {all direction width name} [regexp -all -inline -line \
+    {^\s*(input|output|inout)\s+(?:\[(\d+):0\]\s+)?(\S+);} $header] {
+  if { $width eq "" } {
+    dict set ports $name $direction
+  } else {
+    for { set bit 0 } { $bit <= $width } { incr bit } {
+      dict set ports "$name\[$bit\]" $direction
+    }
+  }
+}
+if { [dict size $ports] == 0 } {
+  error "no port declaration found in $netlist_file"
+}
+puts "netlist: [dict size $ports] ports"
+
+# ------------------------------------------------------------------------------
+# Pins and arcs of each model
+# ------------------------------------------------------------------------------
+
+# The text is read for the library header, the pins and the timing types of
+# their arcs. A pin group holds its timing groups and no other pin.
+dict for {corner values} $corners {
+  lassign $values label voltage temperature
+  set lib_file [file join $liberty_dir ${design}_$corner.lib]
   need_file $lib_file
-  read_liberty -corner $corner $lib_file
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+
+  if { ![regexp -line "^library \\(${design}_$corner\\)" $text] } {
+    error "$lib_file is not the library ${design}_$corner"
+  }
+  if { ![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+);} $text -> nom_voltage] ||
+       ![regexp -line {^\s*nom_temperature\s*:\s*([0-9.-]+);} $text -> nom_temperature] } {
+    error "$lib_file gives no nominal voltage or temperature"
+  }
+  if { $nom_voltage != $voltage || $nom_temperature != $temperature } {
+    error "$corner is written at $nom_voltage V and $nom_temperature C, not $label ($voltage V, $temperature C)"
+  }
+
+  set pins {}
+  set arcs {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+      dict set pins $pin ""
+    } elseif { $pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction] } {
+      dict set pins $pin $direction
+    } elseif { $pin ne "" && [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
+      dict lappend arcs $type $pin
+    }
+  }
+
+  set mismatches 0
+  dict for {name direction} $ports {
+    if { ![dict exists $pins $name] } {
+      puts "$corner: port $name has no pin"
+      incr mismatches
+    } elseif { [dict get $pins $name] ne $direction } {
+      puts "$corner: pin $name is [dict get $pins $name], port is $direction"
+      incr mismatches
+    }
+  }
+  foreach name [dict keys $pins] {
+    if { ![dict exists $ports $name] } {
+      puts "$corner: pin $name has no port"
+      incr mismatches
+    }
+  }
+  if { $mismatches > 0 } {
+    error "$mismatches pin mismatches between $lib_file and $netlist_file"
+  }
+
+  set counts {}
+  foreach type {setup_rising hold_rising rising_edge} {
+    set count [expr {[dict exists $arcs $type] ? [llength [dict get $arcs $type]] : 0}]
+    if { $count == 0 } {
+      error "$corner has no $type arc"
+    }
+    dict set counts $type $count
+  }
+  dict set corner_arcs $corner $arcs
+  puts [format "%-8s %s %4.2f V %5.1f C  %4d pins  %4d setup  %4d hold  %4d clock-to-output arcs" \
+    $corner $label $nom_voltage $nom_temperature [dict size $pins] \
+    [dict get $counts setup_rising] [dict get $counts hold_rising] [dict get $counts rising_edge]]
+}
+
+# Every corner must carry the same arcs as the slow one
+set reference [dict get $corner_arcs slow]
+foreach corner [dict keys $corners] {
+  set arcs [dict get $corner_arcs $corner]
+  foreach type [lsort -unique [concat [dict keys $reference] [dict keys $arcs]]] {
+    set expected [expr {[dict exists $reference $type] ? [lsort [dict get $reference $type]] : {}}]
+    set found    [expr {[dict exists $arcs $type] ? [lsort [dict get $arcs $type]] : {}}]
+    if { $found ne $expected } {
+      error "$corner has [llength $found] $type arcs where slow has [llength $expected]"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# One instance of the model at every corner
+# ------------------------------------------------------------------------------
+
+# The models all name their cell after the block, so they are read as the
+# corners of one library rather than as separate libraries.
+define_corners {*}[dict keys $corners]
+dict for {corner values} $corners {
+  read_liberty -corner $corner [file join $liberty_dir ${design}_$corner.lib]
 }
 
 set wrapper_file [file join $::env(VIEWS_WORK) views_check.v]
@@ -44,7 +165,7 @@ set_output_delay 0 -clock core_clk [get_ports out]
 set_load 4 [get_ports out]
 
 # ------------------------------------------------------------------------------
-# Arcs
+# Delays
 # ------------------------------------------------------------------------------
 
 # With no input or output delay, the slacks give the model's own setup, hold
@@ -58,31 +179,31 @@ proc worst_slack { args } {
 }
 
 set block_pin block/pkt_in_tdata\[0\]
-foreach corner $corners {
-  dict set arcs $corner setup  [expr {$period - [worst_slack -to $block_pin -scenes $corner -path_delay max]}]
-  dict set arcs $corner hold   [expr {-[worst_slack -to $block_pin -scenes $corner -path_delay min]}]
-  dict set arcs $corner output [expr {$period - [worst_slack -to [get_ports out] -scenes $corner -path_delay max]}]
-}
-
-foreach corner $corners {
-  report_checks -to [get_ports out] -scenes $corner
+foreach corner [dict keys $corners] {
+  dict set delays $corner setup  [expr {$period - [worst_slack -to $block_pin -scenes $corner -path_delay max]}]
+  dict set delays $corner hold   [expr {-[worst_slack -to $block_pin -scenes $corner -path_delay min]}]
+  dict set delays $corner output [expr {$period - [worst_slack -to [get_ports out] -scenes $corner -path_delay max]}]
 }
 
 puts ""
-puts [format "%-38s %9s %9s" "arc (ps)" slow fast]
+puts [format "%-38s %9s %9s %9s" "arc (ps)" slow typical fast]
 foreach {name label} {
   setup  "pkt_in_tdata\[0\] setup to core_clk"
   hold   "pkt_in_tdata\[0\] hold to core_clk"
   output "core_clk to pkt_out_tvalid"
 } {
-  puts [format "%-38s %9.1f %9.1f" $label [dict get $arcs slow $name] [dict get $arcs fast $name]]
+  puts [format "%-38s %9.1f %9.1f %9.1f" $label \
+    [dict get $delays slow $name] [dict get $delays typical $name] [dict get $delays fast $name]]
 }
 
-# A fast model written with the slow corner also loaded keeps the slow
-# clock-to-output, so the fast one must come out well below it.
-set slow_output [dict get $arcs slow output]
-set fast_output [dict get $arcs fast output]
-if { $slow_output <= 0 || $fast_output > 0.85 * $slow_output } {
-  error "fast clock-to-output [format %.1f $fast_output] ps is not clearly below the slow [format %.1f $slow_output] ps"
+# A model written with another corner also loaded keeps that corner's
+# clock-to-output, so each faster corner must come out well below the slower.
+set slow_output    [dict get $delays slow output]
+set typical_output [dict get $delays typical output]
+set fast_output    [dict get $delays fast output]
+if { $slow_output <= 0 || $typical_output > 0.95 * $slow_output || $fast_output > 0.95 * $typical_output } {
+  error [format "clock-to-output %.1f, %.1f and %.1f ps does not fall from slow to typical to fast" \
+    $slow_output $typical_output $fast_output]
 }
-puts "Liberty check passed: fast clock-to-output is [format %.0f [expr {100.0 * $fast_output / $slow_output}]]% of slow"
+puts [format "Liberty check passed: clock-to-output %.0f%% (typical) and %.0f%% (fast) of slow" \
+  [expr {100.0 * $typical_output / $slow_output}] [expr {100.0 * $fast_output / $slow_output}]]

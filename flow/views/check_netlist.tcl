@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] files.tcl]
 set netlist_file $::env(VIEWS_NETLIST)
 set odb_file     $::env(VIEWS_ODB)
 set design       $::env(DESIGN_NAME)
+set supply       $::env(VIEWS_SUPPLY)
 need_file $netlist_file
 need_file $odb_file
 
@@ -78,4 +79,51 @@ foreach name [dict keys $found] {
 if { $mismatches > 0 } {
   error "$mismatches instances differ between $netlist_file and $odb_file"
 }
-puts "Netlist check passed: [dict size $found] instances match by name and cell"
+puts "[dict size $found] instances match by name and cell"
+
+# ------------------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------------------
+
+# The supply netlist ties every supply pin to VDD or VSS by its use, and the
+# signal netlist has no supply port.
+set block [ord::get_db_block]
+set supply_ports {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getName] in {VDD VSS} } {
+    lappend supply_ports [$bterm getName]
+  }
+}
+if { !$supply } {
+  if { [llength $supply_ports] > 0 } {
+    error "$netlist_file has the supply ports $supply_ports"
+  }
+  puts "Netlist check passed: [dict size $found] instances, no supply connection"
+  exit
+}
+
+if { [lsort $supply_ports] ne {VDD VSS} } {
+  error "$netlist_file has supply ports {$supply_ports}, not VDD and VSS"
+}
+set tied 0
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set use [[$iterm getMTerm] getSigType]
+    if { $use ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$use eq "POWER" ? "VDD" : "VSS"}]
+    if { $net eq "NULL" || [$net getName] ne $wanted } {
+      if { $open_pins < 10 } { puts "[$inst getName]/[[$iterm getMTerm] getName] is not on $wanted" }
+      incr open_pins
+    } else {
+      incr tied
+    }
+  }
+}
+if { $open_pins > 0 || $tied == 0 } {
+  error "$open_pins supply pins of $netlist_file are not on their supply, $tied are"
+}
+puts "Netlist check passed: [dict size $found] instances, $tied supply pins on VDD and VSS"

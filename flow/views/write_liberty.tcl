@@ -43,6 +43,16 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# A driving cell left on a clock port would go into every arc of the model
+set read_file [file join $::env(VIEWS_WORK) ${design}_${corner}_model_read.sdc]
+write_sdc -no_timestamp $read_file
+set stream [open $read_file]
+set driven [regexp -all -line {^set_driving_cell} [read $stream]]
+close $stream
+if { $driven > 0 } {
+  error "$sdc_file leaves $driven driving cells in the model's constraints"
+}
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -1,12 +1,11 @@
 # ==============================================================================
 # write_netlist.tcl
-# Gate-level netlist without physical-only cells
+# Gate-level netlists without physical-only cells
 # ==============================================================================
 
 source [file join [file dirname [info script]] files.tcl]
 
-set odb_file     $::env(VIEWS_ODB)
-set netlist_file $::env(VIEWS_NETLIST)
+set odb_file $::env(VIEWS_ODB)
 need_file $odb_file
 
 read_db $odb_file
@@ -24,7 +23,11 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-puts "left out of the netlist: [lsort $removed]"
+puts "left out of the netlists: [lsort $removed]"
 
-write_verilog -remove_cells $removed $netlist_file
-written_file $netlist_file
+# Signal netlist and supply netlist
+write_verilog -remove_cells $removed $::env(VIEWS_NETLIST)
+written_file $::env(VIEWS_NETLIST)
+
+write_verilog -include_pwr_gnd -remove_cells $removed $::env(VIEWS_SUPPLY_NETLIST)
+written_file $::env(VIEWS_SUPPLY_NETLIST)

@@ -19,8 +19,8 @@ need_file $sdc_file
 # Design at every corner
 # ------------------------------------------------------------------------------
 
-# Both corners are loaded, so that at_mean_arrival picks one register near
-# the mean arrival at both, and the file serves either corner.
+# Every corner is loaded, so that at_mean_arrival picks one register near
+# the mean arrival at all of them, and the file serves any corner.
 define_corners {*}$corners
 foreach corner $corners {
   foreach path $::env([string toupper $corner]_LIB_FILES) {
