@@ -13,7 +13,8 @@ failing case worked through the plan, with the fix taken into the plan and
 the test or run that shows it. Finding R9 was found while the interface
 specification was written, by working the fix of R1 from an idle block, and
 was handled the same way. Finding R10 came from a second reading of the plan
-against the requirements.
+against the requirements. Sizes in the fixes are those of the design as
+built, at 96 columns with 14 SRAMs (implementation plan, section 7).
 
 1. Findings
 ===========
@@ -100,13 +101,13 @@ Bench runs are named by their ``+test`` value.
      - The placed-design track-share and IR reports, then ``signoff`` ir at
        every full run.
    * - R8
-     - Nine channels of 13.4 um between macro pairs get no taps, and rails
+     - Channels of 13.4 um between macro pairs get no taps, and rails
        with via stacks in them sit on the escape tracks of the macros' M4
        pins.
      - medium
-     - Channels under 14 um lose their rows. At the planned outline the
-       channels are 15.1 um and keep tapped rows. No M7 strap lies within
-       1 um of a macro's pin edge.
+     - Channels under 14 um lose their rows. The seven channels of the
+       14-macro row are five half strap pitches, 14.65 um, and keep tapped
+       rows. No M7 strap lies within 1 um of a macro's pin edge.
      - ``signoff run --early`` on the placed database in CI, and the
        floorplan check of keep-outs, channel rows and strap offsets.
    * - R9
@@ -143,9 +144,10 @@ Bench runs are named by their ``+test`` value.
 2. Notes
 ========
 
-The budget review also found that the cell area is nearer 8,400 um2 than
-7,000 um2, so the outline grows to about 420 by 105 um with channels of about
-15 um. The header's run from the slice of FM15 to lane 15 makes the inserter
-stage the tightest, and one spare stage can absorb it if placement shows the
-need. SRAM input hold at the fast corner is about 10 ps short before clock
-skew, and is repaired in the flow.
+The budget review also found the plan's cell area too low (nearer 8,400 um2
+than 7,000 um2 at the width first planned), so the outline is now set from
+the synthesized netlist (implementation plan, section 4.1). The header's run
+from the slice at the east end of the row to its lane at the west (FM11 to
+lane 11 at 96 columns) makes the inserter stage the tightest, and one spare
+stage can absorb it if placement shows the need. SRAM input hold at the fast
+corner is about 10 ps short before clock skew, and is repaired in the flow.

@@ -14,7 +14,8 @@ to a header profile, packs up to ``H_MAX`` header bytes from the metadata with
 a bit-granular crossbar, and sends header and packet on a 512-bit AXI4-Stream.
 Tables are written and read over an AHB-Lite port. This document states
 everything that can be observed at the ports. Sizes are given for the default
-``HEADER_COLUMNS`` of 96, the width chosen at the first synthesis.
+``HEADER_COLUMNS`` of 96, with 12 field-map SRAMs and 14 SRAMs in all, the
+width chosen at the first synthesis (implementation plan, section 7).
 
 1. Parameters
 =============
@@ -375,14 +376,19 @@ unaligned address
 Any access during a core reset   two-cycle ERROR (section 6)
 ================================ ==========================================================
 
-The staging register is shared by all field-map entries. It keeps its value
-after a commit and is not reset, so software writes the low word before the
-high word of every entry. A low-word read returns the SRAM's bits 31:0, not
-the staging register.
+The staging register is shared by all field-map entries. A high-word write
+commits whatever the staging register holds, also when the last low word was
+written for another entry or macro. The register keeps its value after a
+commit and through an ERROR response, and neither reset clears it, so
+software writes the low word before the high word of every entry. A
+low-word read returns the SRAM's bits 31:0, not the staging register.
 
-An SRAM access crosses into the core domain and back, so it holds
-``ahb_hreadyout`` low for several ``fab_clk`` cycles. ``ahb_hrdata`` is valid
-in the last cycle of a read's data phase and undefined otherwise.
+The port performs one transfer at a time, in bus order. An SRAM access holds
+``ahb_hreadyout`` low until its reply is back (section 5.4), so the next
+transfer is taken only after it. A read that follows an SRAM write of the
+same entry therefore returns what that write stored, and a write never
+changes the data of a read taken before it. ``ahb_hrdata`` is valid in the
+last cycle of a read's data phase and undefined otherwise.
 
 5.3 Accesses against lookups
 ----------------------------
@@ -394,6 +400,45 @@ accepted after it sees the new entry, for every table and also when the
 lookup uses the very entry being written. The order of a table access and a
 result offered in the same cycle is free: the block decides which one takes
 the slot.
+
+Seen at the ports, a result accepted before the address phase of a write
+is looked up in the old entry, and one accepted after the write's OKAY in
+the new entry. A result accepted in between may see either, but never an
+older entry than a result accepted before it.
+
+An access shares the SRAMs, their address registers and the field-map
+select registers with the lookups. Because the slot holds no lookup, the
+two never meet on one of these in the same cycle. A field-map read passes
+through the select register of its macro, and no header is built from that
+register while it holds read data.
+
+5.4 Access timing
+-----------------
+
+The table gives the stages of an SRAM access, in ``core_clk`` edges counted
+from its slot (E0), as section 4.3 counts them for a lookup.
+
+====== ===================================================================
+Edge   Work
+====== ===================================================================
+E0     access takes its slot, ``res_ready`` was low in the cycle before
+E1     PM read or written
+E2     PM read data registered for the reply
+E3     PA or one field-map macro read or written
+E4     PA read data registered for the reply, field-map read data
+       registered in the select register beside its macro
+E5     field-map read data registered for the reply, reply toggles
+====== ===================================================================
+
+The request toggles at the first ``fab_clk`` edge after the address phase
+is taken, and takes the write data with it. E0 is the fifth ``core_clk``
+edge counted from the first edge that samples that toggle. ``ahb_hreadyout``
+rises, with the read data, at the third ``fab_clk`` edge counted from the
+first edge that samples the reply toggle, and the transfer ends at the next
+edge. At the nominal clock periods an SRAM access therefore holds the data
+phase for 8 or 9 ``fab_clk`` cycles. Writes of a field-map low word, ERROR
+responses, and IDLE and BUSY transfers do not cross into the core, and take
+only the wait states of sections 5.1 and 5.2.
 
 6. Resets
 =========
@@ -439,8 +484,9 @@ later.
 ===================== ============================================ ==========================================
 Change                ``core_clk`` domain                          ``fab_clk`` domain
 ===================== ============================================ ==========================================
-``core_rst_n`` falls  ports closed at once, registers reset from   AHB slave sees the reset from edge 3
-                      edge 3
+``core_rst_n`` falls  ports closed at once, registers reset from   AHB slave sees the reset from edge 3, an
+                      edge 3                                       SRAM access waiting then starts its
+                                                                   two-cycle ERROR there and ends at edge 5
 ``core_rst_n`` rises  registers reset up to edge 4, readies high   accesses taken at edges 1 to 4 get ERROR,
                       from edge 5, first transfer at edge 6        from edge 5 they are performed
 ===================== ============================================ ==========================================
@@ -453,7 +499,9 @@ asynchronously and released synchronously to ``fab_clk``.
 
 * The AHB slave takes it directly, with no synchronizer, and accepts a
   transfer in the first cycle after release.
-* While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+* While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A
+  transfer presented then is ignored. Nothing is stored, and no response
+  follows after release.
 * It is synchronized into the core domain in the same way as
   ``core_rst_n``, and clears the core half of the table bridge and any
   table access already in the lookup pipeline from the third ``core_clk``
@@ -477,6 +525,13 @@ least two ``fab_clk`` periods (5 ns), which for ``fab_rst_n`` means two
 last table access after release, and a single-edge ``fab_rst_n`` pulse can
 end the first access after release on a stale reply.
 
+The two resets may overlap, and either may be released first. Each rule of
+sections 6.1 and 6.2 counts from the release of its own reset, so an access
+is performed only when it is taken with ``fab_rst_n`` high, at the fifth
+``fab_clk`` edge after the rise of ``core_rst_n`` or later. Both clocks must run while either
+reset is low, because the registers behind the synchronizers are reset
+synchronously.
+
 7. Test mode
 ============
 
@@ -485,3 +540,38 @@ bypassing the synchronizers, and the SRAMs' enables are held off. ``scan_en``
 high shifts every chain one bit per clock. Every flip-flop except the reset
 synchronizers is on one of 16 chains: chains 0 to 14 on ``core_clk`` and
 chain 15 on ``fab_clk``.
+
+8. Cases the testbench does not cover
+=====================================
+
+The self-checking testbench compares every output beat and every read with
+the reference model, and the reference model holds the tables, the address
+map, the staging register and the header construction of this document. The
+following statements are not exercised by any run of the testbench.
+
+* A write of a field-map low word taken at the first or second ``fab_clk``
+  edge after ``core_rst_n`` falls, which completes with OKAY (section 6.1).
+  No run makes such a write.
+* A transfer presented while ``fab_rst_n`` is low (section 6.2). The
+  testbench keeps the bus idle during a fabric reset.
+* Overlapping resets released with ``core_rst_n`` first (section 6.3). The
+  testbench releases ``fab_rst_n`` first at power-up and otherwise resets
+  one domain at a time.
+* A reset shorter than the minimum of section 6.3. The testbench checks that
+  its own resets keep to the minimum.
+* A staged low word committed with the high word of another entry or macro,
+  and the staging register across a reset (section 5.2). Every run writes
+  the two words of one entry together.
+* The slot boundary of section 5.3. The testbench checks the outcome seen at
+  the ports (old entry before the write's address phase, new entry after its
+  OKAY, and never an older entry than an earlier result saw), not which of
+  the results around the slot saw which entry.
+* The edges and wait states of section 5.4. Reads are checked by value only,
+  and the only wait-state count checked is the zero of a field-map low-word
+  write.
+* SEQ transfers and ``ahb_hready`` held low by another slave. The testbench
+  drives NONSEQ, IDLE and BUSY, and ties ``ahb_hready`` to
+  ``ahb_hreadyout``.
+* Test mode (section 7). ``scan_mode`` and ``scan_en`` are low in every run.
+  Shifting through the chains is checked on the layout's netlist by the scan
+  shift simulation, with both resets asserted.

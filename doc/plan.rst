@@ -61,7 +61,8 @@ E2     PID     profile number registered, three copies for the west, centre
                and east of the macro row
 E3     FM      PA and the 12 field-map macros sample the profile number
 E4     SEL     768 select bits registered beside their macros, length and
-               type registered
+               type registered (the select register also takes the read data
+               of a field-map table access)
 E5     XBAR    packed header registered, one slice of eight columns above
                each field-map macro
 E6     OUT     inserter writes the first beat into the output register
@@ -73,6 +74,18 @@ header FIFO falls through when it is empty, so the inserter takes the header
 from the E5 register directly. The SRAM path at E1 and E3 is clock-to-output
 (218 ps, or 251 ps with the 5% derate and 10% more for a typical-only view)
 plus the wire along the row to a register, well inside one cycle.
+
+A table access from the AHB port takes a slot of its own, in which no result
+is accepted, and uses the same stages. It reads or writes PM at E1 and PA or
+one field-map macro at E3, and its reply toggles at E5. The interface
+specification, section 5.4, gives every edge. A field-map read once went
+from the macro straight to the bridge's reply register in the middle of the
+strip. In the sign-off of runC that path missed setup by 56.7 ps from the
+westmost macro (an estimate, since it rests on the SRAM's typical-only
+view), so the read data now goes into the select register beside the macro
+at E4 and leaves the macro row from there, and every reply toggles one edge
+later than before. The slot holds no lookup, so the crossbar never loads a
+select register that carries read data.
 
 2.2 Packet path
 ---------------
@@ -150,7 +163,8 @@ only select one of eight precomputed readies. The first placement missed
 ``core_clk`` clocks everything except the AHB-Lite slave and its half of the
 table bridge, which run on ``fab_clk``. A table access crosses as a held
 request with a toggle, synchronized by two flip-flops, and the reply comes
-back the same way. The crossing paths are bounded with
+back the same way, toggled at E5 of the access's slot (section 2.1). The
+crossing paths are bounded with
 ``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period, with
 ``set_false_path -hold``; ``fab_rst_n`` gets its AHB input budget plus one
 period on its way into the core synchronizer.
@@ -255,7 +269,10 @@ floorplan script adds the area that the scan flip-flops will take to the
 synthesized cell area, so the count is 7,789 um2 of cells, 800 um2 for scan
 and 9,129 um2 for the 14 macros (12 of 16.72 by 42 um, 2 of 8.36 by 42 um).
 The core is therefore 17,718 / 0.46 = 38,517 um2, which the script rounds to
-the site and row grid as 392.5 by 98.0 um (die 394.7 by 102.3 um).
+the site and row grid as 392.5 by 98.0 um (die 394.7 by 102.3 um). On the
+netlist of runC the script gave a core of 392.47 by 98.01 um and a die of
+394.63 by 102.33 um (40,382.7 um2), which the sign-off limits hold as the
+outline.
 
 4.2 Bands and macro row
 -----------------------
@@ -357,9 +374,16 @@ Interface                            Clock          Budget outside the block
 =======
 
 The header width sets the size, with one field-map macro per eight columns.
-The first synthesis, with the flow's settings, gave the cell counts below,
-so ``HEADER_COLUMNS`` is 96, the legal width nearest 50,000 cells. Each
-step of eight columns adds about 3,500 cells.
+The specification plans 128 columns, which would take 16 field-map macros
+and 18 SRAMs in all, and accepts 96 to 160 columns after trial synthesis.
+The width is chosen as the legal one nearest the estimate of 50,000
+standard cells. The first synthesis, with the flow's settings, gave the
+cell counts below. Each step of eight columns adds about 3,500 cells, and
+96 columns, the narrowest legal width, is already 8,659 cells above the
+estimate, while 128 columns is 22,721 above it. ``HEADER_COLUMNS`` is
+therefore 96, which gives 12 field-map macros and 14 SRAMs in all, and
+headers of up to 12 bytes. The documents of this design give every size for
+96 columns and 14 SRAMs.
 
 ================== ========== ================== ================================
 ``HEADER_COLUMNS`` Cells      Cell area (um2)    Run

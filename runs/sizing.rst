@@ -30,9 +30,12 @@ The lines below are from each run's ``synth_stat.txt``.
 Each step of eight columns costs about 3,500 cells, most of them in the
 crossbar's 160:1 selects and the buffers that ABC adds on the metadata
 fan-out. At 96 columns the block is 8,659 cells over the estimate, and at
-128 columns 22,721 over, so the width is 96: 12 field-map macros and headers
-of up to 12 bytes. The count at 96 columns includes about 6,800 buffers
-from ABC's delay mapping.
+128 columns 22,721 over. The count at 96 columns includes about 6,800
+buffers from ABC's delay mapping.
+
+The width taken from these counts is 96 columns, with 12 field-map SRAMs
+and 14 SRAMs in all. The implementation plan gives the reasons in its
+section 7 (Size).
 
 Not done here: a synthesis tuned for area. The count is the flow's as it
 stands, and placement repair will add buffers on top of it.
