@@ -135,8 +135,9 @@ views-check:
 
 # Each check must fail on a copy of its view with one fault: an M8 box in the
 # GDS, a pin dropped from the LEF, an instance left out of each netlist, a net
-# left out of the SPEF, a corner's model missing its setup arcs, a port name
-# unknown to the netlist in the constraints, and the router's via in the LEF.
+# left out of the SPEF, one setup arc of the typical model turned into another
+# kind, a port name unknown to the netlist in the constraints, and the
+# router's via in the LEF.
 views-check-demo:
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)/liberty
@@ -155,12 +156,12 @@ views-check-demo:
 	  $(VIEW)_supply.v > $(VIEWS_BAD_DIR)/missing_instance_supply.v
 	scripts/expect_failure.sh "missing from the netlist: scan_in_3_buffer" \
 	  $(call views_check_netlist,$(VIEWS_BAD_DIR)/missing_instance_supply.v,views_check_supply_netlist_damaged,1)
-	awk '/^\*D_NET / && ++nets == 100 { skip = 1; print $$2 > "$(VIEWS_BAD_DIR)/missing_net.txt" } \
-	  skip && /^\*END/ { skip = 0; next } !skip { print }' $(VIEW)_slow.spef > $(VIEWS_BAD_DIR)/missing_net.spef
+	awk '/^\*D_NET / && ++nets == 100 { skip = 1 } skip && /^\*END/ { skip = 0; next } !skip { print }' \
+	  $(VIEW)_slow.spef > $(VIEWS_BAD_DIR)/missing_net.spef
 	scripts/expect_failure.sh "not in the SPEF" \
 	  $(call views_check_spef,$(VIEWS_BAD_DIR)/missing_net.spef,views_check_spef_damaged)
 	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib) $(VIEWS_BAD_DIR)/liberty
-	sed -i 's/timing_type : setup_rising;/timing_type : combinational;/' $(VIEWS_BAD_DIR)/liberty/ruse_ish_typical.lib
+	sed -i '0,/timing_type : setup_rising;/s//timing_type : combinational;/' $(VIEWS_BAD_DIR)/liberty/ruse_ish_typical.lib
 	scripts/expect_failure.sh "typical has" \
 	  $(call views_check_liberty,$(VIEWS_BAD_DIR)/liberty)
 	sed 's/get_ports {pkt_in_tdata\[0\]}/get_ports {pkt_in_tdata[512]}/' $(VIEW)_func_resolved.sdc \

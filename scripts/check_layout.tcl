@@ -4,8 +4,9 @@
 # ==============================================================================
 #
 # openroad -no_init -threads 4 -exit scripts/check_layout.tcl, with LAYOUT_ODB
-# and CHECK (tracks, slvt or port_skew) in the environment. port_skew also
-# takes PLATFORM_DIR, SDC, CORNER (slow or fast) and SPEF. Without SPEF the
+# and CHECK (tracks, slvt or port_skew) in the environment. tracks also writes
+# its table to TRACK_REPORT when that is set. port_skew also takes
+# PLATFORM_DIR, SDC, CORNER (slow or fast) and SPEF. Without SPEF the
 # parasitics are estimated from placement. Every run ends in one PASS or FAIL
 # line, and a run that cannot measure fails.
 
@@ -45,9 +46,12 @@ set layout_name [file tail $::env(LAYOUT_ODB)]
 # ------------------------------------------------------------------------------
 
 # Tracks lost over the core: along each routing track, the length within
-# wiring spacing of a VDD or VSS shape on the layer (straps, via landing pads,
-# pins), over the track length in the core. Returns the share in percent and
-# the number of supply shapes found on the layer.
+# wiring spacing of a VDD or VSS shape on the layer, over the track length in
+# the core. The shapes are sorted into rails (followpins), pads (the via
+# stacks' landings and the fill patches that the grid generator adds to them)
+# and straps (every other supply wire). Returns the share in percent of
+# each kind alone and of all together, in which a length that two kinds block
+# counts once, and the number of shapes of each kind.
 proc track_share { layer_name } {
   global block tech core
   set layer [$tech findLayer $layer_name]
@@ -77,14 +81,17 @@ proc track_share { layer_name } {
     set end [$core yMax]
   }
   set tracks [lmap t $tracks { expr {$t >= $low && $t <= $high ? $t : [continue]} }]
-  if { [llength $tracks] < 2 } {
+  set track_count [llength $tracks]
+  if { $track_count < 2 } {
     fail "layer $layer_name has fewer than two tracks over the core"
   }
   set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
   set first [lindex $tracks 0]
 
-  set blocked [dict create]
-  set shapes 0
+  # Each shape blocks a run of tracks over one interval along them. An event
+  # opens the interval at the first track of the run and closes it after
+  # the last.
+  set events [dict create rails {} straps {} pads {}]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if { $net eq "NULL" } {
@@ -93,6 +100,7 @@ proc track_share { layer_name } {
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if { [$sbox isVia] } {
+          set kind pads
           set via [$sbox getTechVia]
           if { $via eq "NULL" } {
             set via [$sbox getBlockVia]
@@ -106,12 +114,16 @@ proc track_share { layer_name } {
             }
           }
         } elseif { [$sbox getTechLayer] eq $layer } {
+          switch -- [$sbox getWireShapeType] {
+            FOLLOWPIN { set kind rails }
+            DRCFILL   { set kind pads }
+            default   { set kind straps }
+          }
           set boxes [list [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
         } else {
           continue
         }
         foreach box $boxes {
-          incr shapes
           lassign $box x0 y0 x1 y1
           set gap [expr {min($x1 - $x0, $y1 - $y0) > 2 * $half_width ? $wide_spacing : $spacing}]
           if { $horizontal } {
@@ -120,58 +132,135 @@ proc track_share { layer_name } {
             lassign [list $x0 $x1 $y0 $y1] across0 across1 along0 along1
           }
           set reach [expr {$gap + $half_width}]
-          set index0 [expr {int(ceil(double($across0 - $reach - $first) / $pitch))}]
-          set index1 [expr {int(floor(double($across1 + $reach - $first) / $pitch))}]
-          for { set index $index0 } { $index <= $index1 } { incr index } {
-            set track [expr {$first + $index * $pitch}]
-            if { $track <= $across0 - $reach || $track >= $across1 + $reach } {
-              continue
-            }
-            dict lappend blocked $index [list [expr {max($start, $along0 - $gap)}] [expr {min($end, $along1 + $gap)}]]
+          set index0 [expr {max(0, int(floor(double($across0 - $reach - $first) / $pitch)) + 1)}]
+          set index1 [expr {min($track_count - 1, int(ceil(double($across1 + $reach - $first) / $pitch)) - 1)}]
+          set along0 [expr {max($start, $along0 - $gap)}]
+          set along1 [expr {min($end, $along1 + $gap)}]
+          if { $index0 > $index1 || $along0 >= $along1 } {
+            continue
           }
+          dict lappend events $kind [list $index0 1 $along0 $along1] [list [expr {$index1 + 1}] -1 $along0 $along1]
         }
       }
     }
   }
 
-  set lost 0
-  dict for {index intervals} $blocked {
-    if { $index < 0 || $index >= [llength $tracks] } {
-      continue
-    }
-    set reach_end -1
-    foreach interval [lsort -integer -index 0 $intervals] {
-      lassign $interval a b
-      if { $b <= $a } {
-        continue
-      }
-      if { $a > $reach_end } {
-        set lost [expr {$lost + $b - $a}]
-        set reach_end $b
-      } elseif { $b > $reach_end } {
-        set lost [expr {$lost + $b - $reach_end}]
-        set reach_end $b
+  set result {}
+  set all {}
+  foreach kind {rails straps pads} {
+    set kind_events [dict get $events $kind]
+    dict set result ${kind}_shapes [expr {[llength $kind_events] / 2}]
+    dict set result $kind [expr {100.0 * [blocked_length $kind_events] / ($track_count * double($end - $start))}]
+    lappend all {*}$kind_events
+  }
+  dict set result total [expr {100.0 * [blocked_length $all] / ($track_count * double($end - $start))}]
+  dict set result shapes [expr {[llength $all] / 2}]
+  dict set result tracks $track_count
+  dict set result pitch $pitch
+  dict set result direction [expr {$horizontal ? "horizontal" : "vertical"}]
+  return $result
+}
+
+# Sum over all tracks of the length that the open intervals cover. The
+# positions along the tracks are cut into segments at every interval end,
+# and a count of open intervals on each segment gives the covered length.
+proc blocked_length { events } {
+  if { ![llength $events] } {
+    return 0
+  }
+  set ends {}
+  foreach event $events {
+    lappend ends [lindex $event 2] [lindex $event 3]
+  }
+  set ends [lsort -integer -unique $ends]
+  set index 0
+  foreach position $ends {
+    set segment($position) $index
+    incr index
+  }
+  set counts [lrepeat [llength $ends] 0]
+
+  set covered 0
+  set blocked 0
+  set previous 0
+  foreach event [lsort -integer -index 0 $events] {
+    lassign $event track step along0 along1
+    set blocked [expr {$blocked + $covered * ($track - $previous)}]
+    set previous $track
+    for { set i $segment($along0) } { $i < $segment($along1) } { incr i } {
+      set count [expr {[lindex $counts $i] + $step}]
+      lset counts $i $count
+      if { $count == 1 && $step == 1 } {
+        incr covered [expr {[lindex $ends [expr {$i + 1}]] - [lindex $ends $i]}]
+      } elseif { $count == 0 } {
+        incr covered [expr {[lindex $ends $i] - [lindex $ends [expr {$i + 1}]]}]
       }
     }
   }
-  return [list [expr {100.0 * $lost / ([llength $tracks] * double($end - $start))}] $shapes]
+  return $blocked
 }
 
 if { $check eq "tracks" } {
   set limits {M6 15.0 M7 25.0}
+  set lines {}
+  lappend lines [format "%-5s %-10s %8s %7s %7s %8s %8s %8s %8s %8s  %s" \
+    Layer Direction "Pitch um" Tracks Shapes "Rails %" "Straps %" "Pads %" "Total %" "Limit %" Result]
   set figures {}
   set over {}
-  dict for {layer_name limit} $limits {
-    lassign [track_share $layer_name] share shapes
-    puts [format "%-4s %6.2f%% of tracks  limit %4.1f%%  %6d supply shapes" $layer_name $share $limit $shapes]
-    if { $shapes == 0 } {
-      fail "$layout_name: no VDD or VSS shape on $layer_name, nothing measured"
+  foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+    set share [track_share $layer_name]
+    set total [dict get $share total]
+    set limit "-"
+    set result ""
+    if { [dict exists $limits $layer_name] } {
+      set limit [format %.1f [dict get $limits $layer_name]]
+      set result pass
+      if { [dict get $share shapes] == 0 } {
+        fail "$layout_name: no VDD or VSS shape on $layer_name, nothing measured"
+      }
+      lappend figures [format "%s %.2f%% (limit %.0f%%)" $layer_name $total $limit]
+      if { $total > $limit } {
+        set result FAIL
+        lappend over $layer_name
+      }
     }
-    lappend figures [format "%s %.2f%% (limit %.0f%%)" $layer_name $share $limit]
-    if { $share > $limit } {
-      lappend over $layer_name
-    }
+    lappend lines [format "%-5s %-10s %8.3f %7d %7d %8.2f %8.2f %8.2f %8.2f %8s  %s" \
+      $layer_name [dict get $share direction] [ord::dbu_to_microns [dict get $share pitch]] \
+      [dict get $share tracks] [dict get $share shapes] [dict get $share rails] \
+      [dict get $share straps] [dict get $share pads] $total $limit $result]
   }
+  puts [join $lines "\n"]
+
+  # The report is written before the verdict, so a failing run leaves it too
+  if { [info exists ::env(TRACK_REPORT)] && $::env(TRACK_REPORT) ne "" } {
+    set channel [open $::env(TRACK_REPORT) w]
+    puts $channel "# =============================================================================="
+    puts $channel "# [file tail $::env(TRACK_REPORT)]"
+    puts $channel "# Generated by scripts/check_layout.tcl (CHECK=tracks)"
+    puts $channel "# =============================================================================="
+    puts $channel ""
+    set shown $::env(LAYOUT_ODB)
+    if { [string first "[pwd]/" $shown] == 0 } {
+      set shown [string range $shown [string length "[pwd]/"] end]
+    }
+    puts $channel "Database  $shown"
+    puts $channel [format "Core      %.3f %.3f %.3f %.3f um" \
+      [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+      [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+    puts $channel ""
+    puts $channel "Share of the track length over the core that lies within wiring spacing of"
+    puts $channel "a VDD or VSS shape. Rails are the followpins, pads the landings of the via"
+    puts $channel "stacks with the fill patches that the grid generator adds to them, straps"
+    puts $channel "every other supply wire. Each kind is given alone, and the total counts a"
+    puts $channel "length that two kinds block once."
+    puts $channel ""
+    puts $channel [join $lines "\n"]
+    puts $channel ""
+    puts $channel [expr {[llength $over] ? "Result    FAIL, over the limit on [join $over {, }]" : "Result    pass"}]
+    close $channel
+    puts "report written to $::env(TRACK_REPORT)"
+  }
+
   if { [llength $over] } {
     fail "$layout_name: [join $figures {, }]; over the limit on [join $over {, }]"
   }

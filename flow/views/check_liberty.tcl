@@ -52,7 +52,8 @@ puts "netlist: [dict size $ports] ports"
 # ------------------------------------------------------------------------------
 
 # The text is read for the library header, the pins and the timing types of
-# their arcs. A pin group holds its timing groups and no other pin.
+# their arcs. A pin group holds its timing groups and no other pin, and a bit
+# of a bus takes the bus direction unless it gives its own.
 dict for {corner values} $corners {
   lassign $values label voltage temperature
   set lib_file [file join $liberty_dir ${design}_$corner.lib]
@@ -75,14 +76,35 @@ dict for {corner values} $corners {
   set pins {}
   set arcs {}
   set pin ""
+  set bus_direction ""
   foreach line [split $text "\n"] {
-    if { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
-      dict set pins $pin ""
-    } elseif { $pin ne "" && [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction] } {
-      dict set pins $pin $direction
+    if { [regexp {^\s*bus\s*\(} $line] } {
+      set pin ""
+      set bus_direction ""
+    } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+      dict set pins $pin $bus_direction
+    } elseif { [regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction] } {
+      if { $pin eq "" } {
+        set bus_direction $direction
+      } else {
+        dict set pins $pin $direction
+      }
     } elseif { $pin ne "" && [regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type] } {
       dict lappend arcs $type $pin
     }
+  }
+
+  # The model writer gives the supplies as plain pins without arcs
+  foreach name {VDD VSS} {
+    if { ![dict exists $pins $name] } {
+      error "$lib_file has no $name pin"
+    }
+    dict for {type arc_pins} $arcs {
+      if { $name in $arc_pins } {
+        error "$lib_file has a $type arc on $name"
+      }
+    }
+    dict unset pins $name
   }
 
   set mismatches 0
@@ -114,7 +136,7 @@ dict for {corner values} $corners {
     dict set counts $type $count
   }
   dict set corner_arcs $corner $arcs
-  puts [format "%-8s %s %4.2f V %5.1f C  %4d pins  %4d setup  %4d hold  %4d clock-to-output arcs" \
+  puts [format "%-8s %s %4.2f V %5.1f C  %4d signal pins  %4d setup  %4d hold  %4d clock-to-output arcs" \
     $corner $label $nom_voltage $nom_temperature [dict size $pins] \
     [dict get $counts setup_rising] [dict get $counts hold_rising] [dict get $counts rising_edge]]
 }

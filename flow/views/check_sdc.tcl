@@ -40,14 +40,14 @@ link_design $design
 # ------------------------------------------------------------------------------
 
 # The reader only warns about a name that matches nothing, so every name is
-# looked up first.
+# looked up first. Clocks are looked up once the file has made them.
 set stream [open $sdc_file]
 set text [read $stream]
 close $stream
 
 set unknown {}
 set looked_up 0
-foreach {all kind names} [regexp -all -inline {\[get_(ports|pins|cells|nets|clocks|lib_cells) \{([^\}]*)\}\]} $text] {
+foreach {all kind names} [regexp -all -inline {\[get_(ports|pins|cells|nets|lib_cells) \{([^\}]*)\}\]} $text] {
   foreach name $names {
     incr looked_up
     if { [llength [get_$kind -quiet $name]] == 0 } {
@@ -101,4 +101,5 @@ foreach port [get_ports *] {
 if { [llength $free] > 0 } {
   error "[llength $free] ports have no delay or constant in $sdc_file, first [lindex $free 0]"
 }
-puts "SDC check passed: $mode, clocks [dict get $periods $mode], every other port has a delay or a constant"
+set clocks [lmap {name period} [dict get $periods $mode] { format "%s %s ps" $name $period }]
+puts "SDC check passed: $mode, [join $clocks {, }], every other port has a delay or a constant"
