@@ -566,9 +566,13 @@ following statements are not exercised by any run of the testbench.
   the ports (old entry before the write's address phase, new entry after its
   OKAY, and never an older entry than an earlier result saw), not which of
   the results around the slot saw which entry.
-* The edges and wait states of section 5.4. Reads are checked by value only,
-  and the only wait-state count checked is the zero of a field-map low-word
-  write.
+* The edges of section 5.4 with traffic running. The tables run times them
+  only on an idle block, where each access must take its slot at the fifth
+  core edge after the request toggle and end at the fourth fabric edge after
+  E5. Every run checks that each SRAM access holds its data phase for 8 or 9
+  fabric cycles. At the nominal clocks a reply at E4 and one at E5 are first
+  seen by the same fabric edge, so the data phase alone does not tell them
+  apart.
 * SEQ transfers and ``ahb_hready`` held low by another slave. The testbench
   drives NONSEQ, IDLE and BUSY, and ties ``ahb_hready`` to
   ``ahb_hreadyout``.
