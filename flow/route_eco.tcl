@@ -79,10 +79,16 @@ repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_las
 # ------------------------------------------------------------------------------
 
 # No repair runs after global routing otherwise, and the routed wires of
-# some long nets gave slews over the limit at the slow corner. Cells that
-# were placed before are locked, so that legalization moves only new and
-# resized ones.
-repair_design -slew_margin 10 -cap_margin 10
+# some long nets gave slews over the limit at the slow corner. The resizer
+# cannot take the routed parasitics here, and the global routes of a few
+# nets no longer reach all their pins (RSZ-0074), so it works on the
+# placement estimate with a margin. The routed parasitics are then read
+# again for the hold repair.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
 
 # ------------------------------------------------------------------------------
 # Hold by delay cells at the failing pins
@@ -139,16 +145,18 @@ for { set round 1 } { $round <= 4 } { incr round } {
       insert_buffer -buffer_cell $hold_cell -net [get_nets [$old_net getName]] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-      foreach iterm [[$block findInst eco_hold_$added] getITerms] {
-        if { [$iterm getNet] ne "NULL" } {
-          dict set changed_nets [[$iterm getNet] getName] 1
-        }
-      }
+      dict set changed_nets [$old_net getName] 1
+      dict set changed_nets eco_hold_net_$added 1
       incr inserted
       continue
     }
 
     set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::warn FLW 988 "No database pin for $pin_name."
+      dict set skipped $pin_name $setup_slack
+      continue
+    }
     set old_net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
     incr added
@@ -196,7 +204,12 @@ if { [llength $changed_cells] > 0 } {
   global_connect
 
   # The old nets lost a pin and the new ones have none yet. Nets on cells
-  # that repair_design added, resized or moved are routed again too.
+  # that repair_design added, resized or moved are routed again too. The
+  # router cannot take a partly routed block: on runC's routed database,
+  # with the wires of 1,473 changed nets removed, its first pass counted
+  # over a million violations, because it routes every net from its guides
+  # again on top of the wires already there. So every signal wire is
+  # removed, the guides are kept, and the block is routed afresh.
   foreach name $changed_cells {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -205,14 +218,16 @@ if { [llength $changed_cells] > 0 } {
       }
     }
   }
-  utl::info FLW 985 "Nets routed again: [dict size $changed_nets]."
-  dict for {net_name unused} $changed_nets {
-    set net [$block findNet $net_name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+  utl::info FLW 985 "Nets changed by the repairs: [dict size $changed_nets]."
+  global_route -end_incremental
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
+      incr unrouted
     }
   }
-  global_route -end_incremental
+  utl::info FLW 989 "Wires removed from $unrouted nets for a fresh detailed route."
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
@@ -220,6 +235,7 @@ if { [llength $changed_cells] > 0 } {
   }
   stack_keepout_remove
   source [file join $flow_dir route_detail_setup.tcl]
+  orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
   detailed_route {*}$route_args
   if { [repair_antennas] } {
     detailed_route {*}$route_args
