@@ -97,18 +97,24 @@ foreach inst [$block getInsts] {
   set pin_x [expr {$pin_x / $pins}]
 
   # The first strap and the stacks on it
+  # The grid generator also fills out the stacks' M5 and M6 pads with
+  # patches, without which those layers bend at every stack.
   set strap ""
   set stacks {}
+  set patches {}
   foreach swire [$vss getSWires] {
     foreach sbox [$swire getWires] {
       set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
       if { $centre <= [$box xMin] || $centre >= [$box xMax] } {
         continue
       }
+      set inside [expr {[$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]}]
       if { ![$sbox isVia] && [$sbox getTechLayer] eq $m7 } {
         set strap $sbox
-      } elseif { [$sbox isVia] && [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax] } {
+      } elseif { [$sbox isVia] && $inside } {
         lappend stacks $sbox
+      } elseif { $inside && [[$sbox getTechLayer] getName] in {M5 M6} } {
+        lappend patches $sbox
       }
     }
   }
@@ -144,8 +150,15 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $swire $via [expr {$x + $best}] $y STRIPE
     }
   }
-  puts [format "Grid: second VSS strap over %s at x %.3f um, %d vias" [$inst getName] \
-    [ord::dbu_to_microns [expr {$strap_centre + $best}]] [llength $stacks]]
+  foreach patch $patches {
+    if { [$patch xMin] < [$strap xMin] || [$patch xMax] > [$strap xMax] } {
+      continue
+    }
+    odb::dbSBox_create $swire [$patch getTechLayer] [expr {[$patch xMin] + $best}] [$patch yMin] \
+      [expr {[$patch xMax] + $best}] [$patch yMax] [$patch getWireShapeType]
+  }
+  puts [format "Grid: second VSS strap over %s at x %.3f um, %d vias, %d patches" [$inst getName] \
+    [ord::dbu_to_microns [expr {$strap_centre + $best}]] [llength $stacks] [llength $patches]]
 }
 
 # ------------------------------------------------------------------------------

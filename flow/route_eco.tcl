@@ -253,7 +253,7 @@ if { [llength $changed_cells] > 0 } {
 utl::info FLW 983 "Added $added delay cells, left [dict size $skipped] hold misses."
 utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
 
-extract_routed $block
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# No extraction follows the last route here. extract_parasitics drops the
+# router's patch shapes from the wires, and on runD the final DEF, and so
+# the GDS, came out without any of them. The final report extracts after
+# the database and the DEF have been written.

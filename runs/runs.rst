@@ -11,24 +11,30 @@ Each run is named by its work folder under ``build/``. Timing is setup at SS
 on ``core_clk`` with placement parasitics, from the project's own timing
 script on the run's last timed database: ideal clocks for the placement runs,
 and the built tree for ``route_run1``, ``runB`` and ``runC`` (hold at FF, in
-ps, from the same session). Overflow is from global routing, and DRC is the
+ps, from the same session). For ``runD`` they are the flow's own report
+after the tree stage's repair, also with placement parasitics. Overflow is from global routing, and DRC is the
 detailed router's count after its first pass. Area is the
 standard-cell area from the run's report.
 
-============= ====================== ======== ======== ===== ======== ====== =============== =========================================
-Run           Stage reached          WNS (ps) TNS (ps) Hold  Overflow DRC    Cell area (um2) Decided
-============= ====================== ======== ======== ===== ======== ====== =============== =========================================
-size_96       synthesis              --       --       --    --       --     7,565           ``HEADER_COLUMNS`` = 96 (sizing)
-size_128      synthesis              --       --       --    --       --     8,985           (sizing)
-flow_dev/real detailed placement     -367.7   -70,821  --    --       --     8,719           admission count off the ports
-place_run1    detailed placement     -140.5   -429     --    --       --     8,714           fab_rst_n exception; lane groups
-place_run3    global placement       -256.5   -42,589  --    --       --     --              FIFO chain restored; late settle
-place_run4    detailed placement     -35.8    -1,199   --    --       --     8,746           within the placement target
-route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 --              scan port buffers; hold limit; router via
-runA          clock tree (trials)    --       --       --    --       --     --              port register moves by clock gate
-runB          clock tree, setup      -155.2   -4,515   --    --       --     --              leading-run mask split in lane groups
-runC          final, full sign-off   +3.7     0        -8.6  0        43,824 9,657           run of record (record, section 6)
-============= ====================== ======== ======== ===== ======== ====== =============== =========================================
+============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
+Run           Stage reached          WNS (ps) TNS (ps) Hold  Overflow DRC    Cell area (um2) Hold bufs Cells  Decided
+============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
+size_96       synthesis              --       --       --    --       --     7,565           --        --     ``HEADER_COLUMNS`` = 96 (sizing)
+size_128      synthesis              --       --       --    --       --     8,985           --        --     (sizing)
+flow_dev/real detailed placement     -367.7   -70,821  --    --       --     8,719           --        --     admission count off the ports
+place_run1    detailed placement     -140.5   -429     --    --       --     8,714           --        --     fab_rst_n exception; lane groups
+place_run3    global placement       -256.5   -42,589  --    --       --     --              --        --     FIFO chain restored; late settle
+place_run4    detailed placement     -35.8    -1,199   --    --       --     8,746           --        --     within the placement target
+route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 --              12,806    --     scan port buffers; hold limit; router via
+runA          clock tree (trials)    --       --       --    --       --     --              --        --     port register moves by clock gate
+runB          clock tree, setup      -155.2   -4,515   --    --       --     --              --        --     leading-run mask split in lane groups
+runC          final, full sign-off   +3.7     0        -8.6  0        43,824 9,657           10,838    69,689 stacks, table read, gates, chains (runD)
+runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,218           3,552     63,170 run of record (closure record, section 3)
+============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
+
+Hold buffers count the hold buffers and delay cells of the run's last
+database, and cells count its standard cells without fill, decap, taps and
+SRAMs.
 
 The records of the runs that decided something are in this folder:
 the sizing record (first synthesis and width), the admission timing record
@@ -36,4 +42,6 @@ the sizing record (first synthesis and width), the admission timing record
 the placed design), the clock tree record (tree trials on the placed design)
 the record of ``route_run1`` (clock tree, global routing and the
 detailed router's crash) and the record of ``runA``, ``runB`` and ``runC``
-(port registers, the leading-run mask, the tree, routing and sign-off).
+(port registers, the leading-run mask, the tree, routing and sign-off),
+and the closure record of ``runD`` (causes found in ``runC``, the fixes by
+class, the run and its sign-off).
