@@ -145,9 +145,21 @@ Bench runs are named by their ``+test`` value.
 ========
 
 The budget review also found the plan's cell area too low (nearer 8,400 um2
-than 7,000 um2 at the width first planned), so the outline is now set from
-the synthesized netlist (implementation plan, section 4.1). The header's run
+than 7,000 um2 at the width first planned), so the outline was set from
+the synthesized netlist (implementation plan, section 4.1). It is frozen
+since RTL freeze at a die of 394.632 x 102.330 um. The header's run
 from the slice at the east end of the row to its lane at the west (FM11 to
 lane 11 at 96 columns) makes the inserter stage the tightest, and one spare
 stage can absorb it if placement shows the need. SRAM input hold at the fast
 corner is about 10 ps short before clock skew, and is repaired in the flow.
+
+3. Status of the layout findings
+================================
+
+R7 is closed by the sign-off of ``runD``. Its ``ir`` check passed on VDD
+and VSS at the workload power (84.7 mW), with M6 at 8.63% and M7 at 24.48%
+of their tracks, after a second VSS strap was added over each profile SRAM.
+R8 stays open, because ``drc`` did not pass on that run. Its markers came
+from the router's patch shapes, which the post-route stage dropped, and
+from the second straps' copied stacks, and neither cause lies in the
+channel rows. The run record of ``runD`` gives the figures.

@@ -17,7 +17,7 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The block is not signed off. Every figure below is from ``runC``, the run of
+The block is not signed off. Every figure below is from ``runD``, the run of
 record, unless its table names another run. Each figure is given once, in a
 table, and those that rest on the SRAMs' typical-only views are marked as
 estimates.
@@ -33,12 +33,12 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runC
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runC
+Die                              394.63 x 102.33 um (40,382.7 um2)            runD
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runD
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   69,689 routed, 10,838 of them hold buffers   runC
-Standard-cell area               9,657 um2                                    runC
+Standard cells                   63,170 routed, 3,552 of them hold buffers    runD
+Standard-cell area               9,218 um2                                    runD
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -230,8 +230,9 @@ Chains     Clock        Ports                                   Length (place_ru
 ========== ============ ======================================= =====================
 
 On ``place_run4`` five ``core_clk`` chains held 721 flip-flops and ten held
-722, 10,982 scan flip-flops in all. On the final database of ``runC`` the
-scan shift simulation passed all 16 chains over 1,444 cycles.
+722, 10,982 scan flip-flops in all. On the final database of ``runD`` the
+chains are ordered by clock branch, and the scan shift simulation passed all
+16 chains over 1,448 cycles.
 
 With ``scan_mode`` high the SRAMs are held disabled, so scan covers neither
 the SRAMs nor the paths through them, and the block has no memory test of its
@@ -264,11 +265,11 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.8 mW (estimate)                             runC, sign-off
-VSS drop                    21.7 mV, 3.45% (estimate), worst at the        runC, sign-off
-                            profile-map SRAM at (185.8, 22.9) um
-VDD drop                    below 3%, figure given by the sign-off run     runC, sign-off
-                            record
+Block power                 84.7 mW (estimate)                             runD, sign-off
+VSS drop                    16.1 mV, 2.56% (estimate), worst at            runD, sign-off
+                            (141.5, 45.9) um, above the macro row
+VDD drop                    16.0 mV, 2.54% (estimate), worst at            runD, sign-off
+                            (187.5, 46.2) um, above the macro row
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
 
@@ -276,11 +277,10 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runC`` the block leaves nothing on VSS, where it misses the
-limit alone, and the VDD allowance follows from the VDD figure of the
-sign-off run record. The SRAMs sit at the south edge and draw most of their
-current from the south pins, and the worst VSS point lies in the profile-map
-SRAM near the centre of that edge.
+figures of ``runD`` the block leaves the chip grid 0.44% (2.8 mV) on VSS and
+0.46% (2.9 mV) on VDD. The SRAMs sit at the south edge and draw most of their
+current from the south pins. Each profile SRAM has a second VSS strap of its
+own, from the south edge to the macro's top, with its own M7 pin.
 
 8. Eight instances
 ==================
@@ -353,14 +353,9 @@ SPEF against the netlist net by net, the timing models against each other
 corner by corner, and the resolved constraints on the netlist. No view may
 carry the router's stand-in via of section 10.
 
-The views of ``runC`` were written by an earlier form of this flow, at SS and
-FF only and without the supply netlist, before the scan port buffers were
-renamed. Its LEF check passed, its netlist check failed on the 32 buffers
-whose bracketed names did not match between netlist and database, and the
-timing model check, which followed, did not run. That LEF blocked the
-routing layers over the core only, which left the 1.08 um margins at the
-east and west edges open to the chip's router. The views have not been
-written again since.
+The views of ``runD`` were written by this flow from its final database, and
+every view check passed on them. Each check was also seen to fail on a
+damaged copy of its view.
 
 10. Seven-layer technology
 ==========================
@@ -402,7 +397,7 @@ its contents change, so a second run leaves make's timestamps alone.
 With VIA9Pad gone, V9 has no via, and the detailed router crashes in track
 assignment on a cut layer without one. For that reason the block's flow
 adds a stand-in default via on V9 (``VIA9Pad_ROUTER``, 40 nm squares on M7,
-V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runC`` has no shape above
+V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runD`` has no shape above
 M7, but the block's database keeps the definition, and the view checks of
 section 9 keep it out of every view. A chip router of the same version will
 need the same step.
@@ -410,35 +405,34 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runC`` that bear on integration, against the
+The table gives the figures of ``runD`` that bear on integration, against the
 specification's limits. Figures marked as estimates rest on the SRAMs'
 typical-only timing views or on the SRAM power estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runC                                             Source
+Figure                                 Limit                   runD                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              -56.7 ps on 23 endpoints, SRAM read data into    sign-off
-                                                               the table reply register (estimate)
-Hold, routed                           slack >= 0              -39.6 ps at FF on 277 endpoints (28 at SS)       sign-off after the
-                                                                                                                rename
-Output hold, ``pkt_out_tdata`` at FF   slack >= 0              -1.1 ps on 8 of 638 output ports                 sign-off
-Port registers from the mean arrival   47.2 ps                 67.6 ps at SS, 46.7 ps at FF                     own check
-Clock slew at TT                       60 ps                   155 ps on 106 clock pins                         sign-off
-Signal slew at SS                      320 ps                  123 pins over the limit                          sign-off after the
-                                                                                                                rename
-Detailed routing                       no violation            196 violations after four passes                 router
-DRC                                    stock block's classes   107 V1.S.3 markers and 1 M3.S.6 marker           sign-off
-LVS                                    no short                3 shorts, one of them between VDD and VSS        sign-off
+Setup, ``core_clk`` at SS, routed      slack >= 0              +13.2 ps (estimate)                              sign-off
+Hold, routed                           slack >= 0              -4.0 ps at SS, -7.4 ps at FF on                  sign-off
+                                                               ``pkt_in_tdata[11]``
+Output hold                            slack >= 0              passes                                           sign-off
+Port registers from the mean arrival   47.2 ps                 65.6 ps at SS on 4 of 1,376 registers;           sign-off, own check
+                                                               own check 37.4 ps at SS, 22.5 ps at FF
+Clock slew at TT                       60 ps                   79.1 ps on 3 clock pins                          sign-off
+Signal slew at SS                      320 ps                  242 pins over the limit                          sign-off
+Detailed routing                       no violation            0 at the router, 17,997 at sign-off              router, sign-off
+                                                               (router patches dropped)
+DRC                                    stock block's classes   23,573 V1.M2.EN.2, 176 bends, 41 spacing         sign-off
+LVS                                    clean                   no short; 13 M2 shapes missing from the GDS      sign-off
 Shapes above M7                        none                    none                                             own check, GDS
-M6 tracks under straps and via pads    15%                     12.55%                                           own check
-M7 tracks under straps                 25%                     24.33%                                           own check
-SLVT share of cells                    35%                     2.37%                                            own check
+M6 tracks under the grid               15%                     8.63%                                            own check
+M7 tracks under the grid               25%                     24.48%                                           own check
+SLVT share of cells                    35%                     2.26%                                            own check
 Scan shift                             16 of 16 chains         16 of 16 (section 6)                             own check
-Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off after the
-                                                                                                                rename
+Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-The run record of ``runA``, ``runB`` and ``runC`` gives the causes of each
-miss. The setup miss lies on the path from a field-map macro's read data to
-the table bridge, which the implementation plan, section 2.1, now takes
+The closure record of ``runD`` gives the causes of each miss. The setup
+miss of the run before it lay on the path from a field-map macro's read data
+to the table bridge, which the implementation plan, section 2.1, now takes
 through the select register beside the macro.

@@ -9,73 +9,96 @@ driven by twelve 256x64 field-map SRAMs, and prepends it to the packet on a
 asynchronous clock. The block is built flat on ASAP7 with the metal stack cut
 at M7, at 1.06 GHz.
 
+The block is built at 96 header columns with 14 SRAMs, not at the 128
+columns and 18 SRAMs first planned, because 96 is the legal width nearest
+the size estimate of about 50,000 cells (implementation plan, section 7).
+
 ![Routed design](runs/layout_routed.png)
 
-The picture, made by `make picture` (`scripts/layout_picture.py`), shows the
-routed design of run `runC`: the 14 SRAMs on the
-south edge (dark), the M7 straps, and the flip-flops coloured by unit (output
-stage and packet FIFO in blue, header FIFO orange, admission green, lookup
-yellow, crossbar red; unnamed logic grey).
+The picture (`make picture`) shows the final database of run `runD`: the
+14 SRAMs on the south edge (dark), the M7 straps, and the flip-flops coloured
+by unit (output stage and packet FIFO in blue, header FIFO orange, admission
+green, lookup yellow, crossbar red; other logic grey).
+
+Sign-off is the installed `signoff` command, which this project needs and
+does not modify. Only SIGNOFF PASS is signed off. **The design is not signed
+off**: the last full sign-off ended SIGNOFF FAIL, and every miss is listed in
+`signoff/pending`.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement. Unless a row says otherwise, figures come from run `runC`
-(sources of 126750f, routed with four router passes and without the
-post-route repair stage), and the sign-off figures from its full
-`signoff run` with extracted parasitics. Paths that touch an SRAM rest on
-the SRAMs' typical-only timing views and are estimates.
+The table gives each target against run `runD`, built stage by stage from
+the sources of 22d7b1a (RTL of 87ddab7) on the frozen outline, and its full
+`signoff run --record` (runs/signoff.csv). The run record is
+`runs/route_run3.rst`. Paths that touch an SRAM rest on the SRAMs'
+typical-only timing views and are estimates.
 
-The outline that the 46% starting utilization gives is the basis for RTL
-freeze: a die of 394.8 x 102.3 um (core 392.6 x 98.0 um, from 1.08 to
-393.71 um across and 2.16 to 100.17 um up), with the 14 SRAMs along the
-south edge.
-
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS after the tree | 943 ps, WNS >= 0 | +3.7 ps, TNS 0 (placement parasitics) | runC tree stage |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | -56.7 ps on 23 endpoints, SRAM read data into `u_lookup.u_bridge.ack_payload_core`: **missed** | runC, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | -39.6 ps at FF on 277 endpoints (28 at SS), worst on the metadata delay line: **missed** (-75.6 ps in the full run, before the scan port buffers were renamed) | runC, sign-off after the rename |
-| Port registers from the mean clock arrival | within 5% of the period (47.2 ps) | 67.6 ps at SS, 46.7 ps at FF (`make check-port-skew`): **missed** at SS | runC, own check |
-| Detailed routing | no violation | 196 after four passes (M3 shorts and spacing): **missed** | runC |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9 (`bench_latency_cycles`), 9 from an idle block (`bench_idle_burst_latency_cycles`) | bench |
-| Throughput, sustained workload | 100% | 100 (`bench_throughput_pct`), 100 at result lag 2 | bench |
-| Cells | about 50,000 | 69,689 standard cells routed, 10,838 of them hold buffers | runC |
-| Starting utilization | 46% | 46.0% at the floorplan | floorplan check |
-| SLVT share of cells | <= 35% | 2.37% (`make check-slvt`) | runC, final database |
-| M7 tracks lost to straps | <= 25% | 24.33% (`make check-tracks`) | runC, final database |
-| M6 tracks lost to straps and via pads | <= 15% | 12.55% (`make check-tracks`) | runC, final database |
-| Shapes on M8, M9, V7, V8 | none | none, highest layer with shapes M7 (`make check-gds-layers`) | runC, final GDS |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 on the final database (1,444 cycles), and one cut chain fails as it must (`make scan-shift`) | runC, final database |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VSS 3.45% (21.7 mV, at the profile map SRAM): **missed**; VDD passes | runC, sign-off after the rename |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | bench |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | `make ci` |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runD, 22d7b1a, sign-off |
+| Header width and SRAMs | 96 to 160 columns | 96 columns, 12 field-map and 2 profile SRAMs | RTL 87ddab7 |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +13.2 ps | runD, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | -4.0 ps at SS, -7.4 ps at FF on `pkt_in_tdata[11]` (1 or 2 of 23,060 endpoints): **missed** | runD, sign-off |
+| Output hold | >= 0 | passes | runD, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 65.6 ps at SS on 4 of 1,376 registers (`u_lookup.g_select[8]`): **missed**; own check 37.4 ps at SS, 22.5 ps at FF | runD, sign-off and `make check-port-skew` |
+| Clock slew at TT | <= 60 ps | 79.1 ps on 3 of 11,019 clock pins: **missed** | runD, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 242 pins over at SS, worst 424 ps on `scan_mode`: **missed** | runD, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | passes on VDD and VSS | runD, sign-off |
+| Power, workload | -- | 84.7 mW | runD, sign-off |
+| Detailed routing | no violation | router ended at 0; sign-off finds 17,997 (minimum area), from patches the post-route stage dropped: **missed** | runD, sign-off |
+| DRC | no class beyond a stock block's | 23,573 V1.M2.EN.2, 176 bends, 41 spacing markers: **missed** | runD, sign-off |
+| LVS | clean | no short; 13 M2 shapes of the database missing from the GDS: **missed** | runD, sign-off |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | bench, 87ddab7 |
+| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | bench, 87ddab7 |
+| Cells | about 50,000 | 63,170 standard cells, 3,552 of them hold buffers and delay cells | runD |
+| Starting utilization | 46% | 46.1% of the frozen core | runD floorplan |
+| SLVT share of cells | <= 35% | 2.26% (`make check-slvt`) | runD |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runD |
+| M6 tracks lost to the grid | <= 15% | 8.63% | runD |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runD |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles, and a cut chain fails as it must (`make scan-shift`) | runD |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runD's sources |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runD's sources |
 
 ## Status
 
-Closed: the specification, the reference model, the full-size RTL at 96
-columns, the self-checking bench (12 runs, all passing), coverage and
-mutants through `signoff`, the four-state reset check, the reset tree check,
-the seven-layer platform, the floorplan, grid, scan chains and placement
-with their checks, and the clock domain crossings (`crossings` passes on the
-final netlist). The design has been taken once from RTL to a routed and
-streamed database, and one full `signoff run` has completed on it.
+Closed: the specification, the reference model, the RTL at 96 columns, the
+self-checking bench (12 runs), coverage and mutants, the four-state and
+reset tree checks, the seven-layer platform, the frozen floorplan and grid,
+scan chains ordered by clock branch, setup, output hold and IR drop on the
+routed design, and the hand-off views with a check for each.
 
-Open: the routed design is not clean. The router was stopped after four
-passes with 196 violations, and `lvs` finds three shorts among them, one
-between VDD and VSS. Routed setup misses by 56.7 ps on SRAM read paths,
-hold misses on 277 endpoints at FF, 122 pins exceed the slew limit, the
-VSS drop is 3.45%, and the port registers lie 67.6 ps from the mean arrival
-at SS. The full run also found the scan port buffers' bracketed names lost
-in the SPEF. They are renamed in the flow, and by a rename script in `runC`'s
-database, after which parasitics, structure and power passed. The post-route repair stage (`ROUTE_ECO=1`) exists but
-has run only on a placed trial database. `make views` wrote every hand-off
-view of `runC`, and its own netlist check failed on the bracketed buffer
-names; the views have not been written again since the rename. Every miss is listed in
-`signoff/pending` with its figure, and the run record of `runA`, `runB` and
-`runC` in `runs/` gives the causes found so far.
+Open, with causes in the run record of `runD`:
 
-The design is not signed off.
+- Routing, DRC and LVS. The router ended with no violation, but the
+  post-route stage's closing extraction dropped the router's patch shapes,
+  and the second VSS straps were copied without their M5 and M6 patches.
+  Both are fixed in the flow (09a0078) and have not run since.
+- Hold on one packet input path, by 4 to 7 ps, after the post-route stage
+  routed the block afresh.
+- Clocks: 4 select registers of field map 8 lie 65.6 ps from the mean at SS,
+  and 3 clock pins have 79 ps of slew at TT.
+- Slew: the `scan_mode` input net has no input buffer.
+- `make signoff` has not run from a clean checkout on these sources, so
+  release 1.0 has not been made.
+
+## Hand-off
+
+`make views` writes, from the final database, the GDS, a LEF abstract
+(signal pins on M5, supply pins on M7 at the north and south edges,
+obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
+in a session with its corner alone), the netlist with and without supply
+connections, and the SDC of each mode. `make views-check` checks each view
+and `make views-check-demo` shows each check failing on a damaged copy. On
+`runD` every view check passes. The integration notes (doc/integration.rst)
+give the outline, pins, supplies, clocks, budgets, scan chains and views for
+the chip.
+
+## Release
+
+Release 1.0 has not been made. It is to be the commit at which one
+`make signoff` from a clean checkout, on a fresh `build/`, gives the
+figures above, with `signoff run --release` run once on it.
 
 ## Use
 
@@ -92,9 +115,11 @@ check, and `signoff run --early` on the placed database.
 Other targets: `make sim` (bench), `make lint`, `make fourstate`,
 `make synth`, `make floorplan`, `make place`, `make place-report`,
 `make place-check`, `make cts`, `make grt`, `make route`, `make final`
-(fill and GDS), `make views` (GDS, LEF, Liberty per corner, netlist, SPEF,
-SDC), `make check-layout` and `make check-layout-demo` (own layout checks and
-their damaged inputs), `make scan-shift` (scan shift through every chain,
+(fill and GDS), `make views`, `make views-check` and `make views-check-demo`
+(hand-off views and their checks), `make check-layout` and
+`make check-layout-demo` (own layout checks and their damaged inputs),
+`make report-track-share` and `make report-gds-layers` (the hand-off
+reports in `runs/`), `make scan-shift` (scan shift through every chain,
 `SCAN_ODB` names the database), `make signoff` (the sign-off command and
 every own check), `make picture`.
 
@@ -115,6 +140,6 @@ committed.
 | `tests/` | the four-state reset check and its planted fault |
 | `flow/` | ORFS configuration, SDC by mode, Tcl hooks by stage, platform script |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface specification and design review |
+| `doc/` | plan, interface specification, design review and integration notes |
 | `runs/` | run table and run records with report excerpts |
 | `scripts/` | own checks and the layout picture |
