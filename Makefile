@@ -8,6 +8,8 @@ SHELL      := /bin/bash
 CONFIG     := signoff/ruse_ish.toml
 NUM_CORES  ?= 8
 SIGNOFF    ?= signoff
+# Extra arguments of the sign-off run of 'make signoff', such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: all sim mutants lint fourstate early check-floorplan ci signoff
 
@@ -160,7 +162,7 @@ scan-shift:
 .PHONY: signoff
 signoff: final views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) --out build/signoff/ruse_ish || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/ruse_ish || status=1; \
 	$(MAKE) check-layout || status=1; \
 	$(MAKE) check-layout-demo || status=1; \
 	$(MAKE) scan-shift || status=1; \

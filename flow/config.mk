@@ -88,6 +88,11 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_wire_rc.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
+# The repairs aim below the 320 ps slew limit. On runD, leaf nets that a
+# BUFx10 of the placement repair drove (65 to 132 loads) read 326 to 408 ps
+# at sign-off after the flow's repairs had passed them.
+export SLEW_MARGIN            = 25
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # ------------------------------------------------------------------------------
@@ -156,4 +161,4 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl

@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 
 # Registers that a data input reaches, or that reach a data output, through
 # logic alone. The supply ports are left out, since a fan-in search from VSS
-# crashes OpenSTA (signal 11).
-set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en|scan_in.*|scan_out.*)$}
+# crashes OpenSTA (signal 11). The chains' first and last flip-flops count,
+# since they meet scan_in and scan_out: on runD, with them left out, a chain
+# head behind a late clock gate lay 65.6 ps from the mean at sign-off.
+set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en)$}
 set data_inputs {}
 set data_outputs {}
 foreach port [get_ports *] {
@@ -66,13 +68,20 @@ utl::info FLW 962 "Held [llength $::sram_clock_pins] SRAM clock pins off the tre
 # ports. Unbuffered, scan_in drove the chain's first SI pin straight from the
 # port, where hold repair cannot add delay: in the first run it spent 3,800
 # buffers on one such pin and stopped at its buffer limit.
+#
+# scan_mode gets a buffer here too. The floorplan's port buffering skips an
+# input under case analysis, and on runD the port drove its 21 loads across
+# the strip unbuffered, at 424 ps of slew at sign-off against 320: the
+# repairs cannot rebuffer a net that a port drives. Behind a buffer, the
+# repair after global routing can.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core_box [$block getCoreArea]
 set buffered 0
 
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if { ![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name] } {
+  if { ![string match {scan_in\[*} $name] && ![string match {scan_out\[*} $name] \
+       && $name ne "scan_mode" } {
     continue
   }
   # Names without brackets: an instance named after the port bit was written

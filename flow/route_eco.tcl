@@ -101,7 +101,10 @@ foreach corner {slow fast} {
 set hold_cell HB1xp67_ASAP7_75t_L
 set hold_master [[ord::get_db] findMaster $hold_cell]
 unset_dont_use [get_lib_cells */$hold_cell]
-set hold_margin_ps 3.0
+# The block is routed afresh after the repair. On runD, with a margin of
+# 3 ps, that route left an input port path at -4.0 ps (SS) and -7.4 ps (FF)
+# at sign-off, so the margin covers such a move.
+set hold_margin_ps 12.0
 set setup_reserve_ps 40.0
 
 set changed_nets [dict create]
@@ -176,6 +179,18 @@ set_dont_use [get_lib_cells */$hold_cell]
 dict for {pin_name slack} $skipped {
   utl::warn FLW 981 "Hold miss left at $pin_name: setup slack [format %.1f $slack] ps."
 }
+
+# ------------------------------------------------------------------------------
+# Clock leaf drivers
+# ------------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at TT. On runD's final database with
+# sign-off's parasitics, the worst sink read 79.1 ps at TT and 100.4 ps at
+# the slow corner, a ratio of 1.27, so 70 ps at the slow corner stands for
+# about 55 ps at TT. Three sinks of runD were over it.
+source [file join $flow_dir route_clock_slew.tcl]
+set clock_upsized [clock_leaf_upsize $block 70.0]
+utl::info FLW 992 "Clock leaf drivers upsized: [llength $clock_upsized]."
 
 # ------------------------------------------------------------------------------
 # Placement and routing of the new cells

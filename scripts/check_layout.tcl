@@ -371,8 +371,10 @@ if { $spef ne "" } {
 set_propagated_clock [all_clocks]
 
 # Port registers: those that an input reaches, or that reach an output,
-# through logic alone. Clocks, resets and scan ports do not count.
-set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en|scan_in.*|scan_out.*)$}
+# through logic alone. Clocks, resets and the two scan controls, which are
+# constant in this mode, do not count. The chains' first and last
+# flip-flops do: they meet scan_in and scan_out, and sign-off counts them.
+set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en)$}
 set inputs {}
 foreach port [get_ports -filter "direction == input" *] {
   if { ![regexp $excluded [get_name $port]] } {
