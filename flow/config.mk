@@ -84,7 +84,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_wire_rc.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_scan_chains.tcl
-export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_wire_rc.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/place_fanout.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 5
@@ -156,7 +156,7 @@ STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
-$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/place_wire_rc.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)

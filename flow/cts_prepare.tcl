@@ -71,9 +71,7 @@ utl::info FLW 962 "Held [llength $::sram_clock_pins] SRAM clock pins off the tre
 #
 # scan_mode gets a buffer here too. The floorplan's port buffering skips an
 # input under case analysis, and on runD the port drove its 21 loads across
-# the strip unbuffered, at 424 ps of slew at sign-off against 320: the
-# repairs cannot rebuffer a net that a port drives. Behind a buffer, the
-# repair after global routing can.
+# the strip unbuffered, at 424 ps of slew at sign-off against 320.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core_box [$block getCoreArea]
 set buffered 0
@@ -112,5 +110,72 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
-global_connect
 utl::info FLW 965 "Buffered $buffered scan ports."
+
+# ------------------------------------------------------------------------------
+# scan_mode buffer tree
+# ------------------------------------------------------------------------------
+
+# The repair after global routing did not rebuffer scan_mode behind its port
+# buffer either: on runE one BUFx2 drove the 21 loads, spread over 186 um, at
+# 455 ps of slew against 320. The loads are taken from west to east in
+# clusters of at most six within 40 um, each driven by a BUFx4 at its
+# centroid. The detailed placement of this stage legalizes the buffers.
+set mode_net      [$block findNet scan_mode_buffered]
+set tree_buffer   [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set cluster_loads 6
+set cluster_span  [ord::microns_to_dbu 40]
+
+set loads {}
+foreach iterm [$mode_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+}
+
+set clusters {}
+set cluster {}
+foreach load [lsort -integer -index 0 [lsort -integer -index 1 $loads]] {
+  if { [llength $cluster] == $cluster_loads \
+       || ([llength $cluster] && [lindex $load 0] - [lindex $cluster 0 0] > $cluster_span) } {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $load
+}
+lappend clusters $cluster
+
+set index 0
+foreach cluster $clusters {
+  set buffer [odb::dbInst_create $block $tree_buffer scan_mode_tree_$index]
+  set net    [odb::dbNet_create $block scan_mode_tree_net_$index]
+  set x_sum 0
+  set y_sum 0
+  foreach load $cluster {
+    lassign $load x y iterm
+    $iterm connect $net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  [$buffer findITerm A] connect $mode_net
+  [$buffer findITerm Y] connect $net
+
+  set count [llength $cluster]
+  set x [expr {$x_sum / $count - [$tree_buffer getWidth] / 2}]
+  set y [expr {$y_sum / $count - [$tree_buffer getHeight] / 2}]
+  set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$tree_buffer getWidth])}]
+  set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - [$tree_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 968 "Split [llength $loads] scan_mode loads over $index buffers."
+
+# The port buffer still drives 180 um of wire to the cluster buffers. A BUFx8
+# brings their input slew from 368 to 226 ps in the placement estimate, and
+# larger sizes gain little more, since the wire's own RC dominates.
+[$block findInst scan_mode_buffer] swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+global_connect
