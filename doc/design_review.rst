@@ -159,7 +159,10 @@ corner is about 10 ps short before clock skew, and is repaired in the flow.
 R7 is closed by the sign-off of ``runD``. Its ``ir`` check passed on VDD
 and VSS at the workload power (84.7 mW), with M6 at 8.63% and M7 at 24.48%
 of their tracks, after a second VSS strap was added over each profile SRAM.
-R8 stays open, because ``drc`` did not pass on that run. Its markers came
-from the router's patch shapes, which the post-route stage dropped, and
-from the second straps' copied stacks, and neither cause lies in the
-channel rows. The run record of ``runD`` gives the figures.
+R8 stays open, because ``drc`` did not pass on ``runD`` or on ``runE``.
+On ``runD`` the markers came from the router's patch shapes, which the
+post-route stage dropped, and from the second straps' copied stacks. On
+``runE``, where both were fixed, ``ir`` passed again (VDD 2.69%, VSS 2.57%)
+and ``drc`` found 16 V1.S.3 markers, every one beside a VSS stack and none
+in the channel rows. The run records of ``runD`` and ``runE`` give the
+figures.

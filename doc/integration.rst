@@ -17,10 +17,11 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The block is not signed off. Every figure below is from ``runD``, the run of
-record, unless its table names another run. Each figure is given once, in a
-table, and those that rest on the SRAMs' typical-only views are marked as
-estimates.
+The block is not signed off. The run of record is ``runE``, the run of
+release 1.0 from commit a11b3d3, whose sign-off ended SIGNOFF FAIL. Every
+figure below is from ``runE`` unless its table names another run. Each
+figure is given once, in a table, and those that rest on the SRAMs'
+typical-only views are marked as estimates.
 
 1. Outline
 ==========
@@ -33,12 +34,13 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runD
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runD
+Die                              394.63 x 102.33 um (40,382.7 um2)            runE
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runE
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   63,170 routed, 3,552 of them hold buffers    runD
-Standard-cell area               9,218 um2                                    runD
+Standard cells                   66,730 routed, 7,039 of them hold buffers    runE
+                                 and delay cells
+Standard-cell area               9,445 um2                                    runE
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -146,9 +148,16 @@ enable is ``scan_en``.
 
 Port budgets count from the mean clock arrival at the registers of the
 block, so its clock insertion delay is part of every arc of the timing
-models. On the tree of ``route_run1`` (placement parasitics) the mean
-arrival of the ``core_clk`` registers was 363.0 ps at SS and 221.6 ps at FF.
-The models of a run carry its own figure.
+models. The models of a run carry its own figure. The table gives the mean
+arrival of each clock at its registers on ``runE``, as sign-off measured it
+with extracted parasitics.
+
+============= =========== =========== ===========
+Clock         SS          TT          FF
+============= =========== =========== ===========
+``core_clk``  340.8 ps    255.2 ps    207.1 ps
+``fab_clk``   84.9 ps     63.7 ps     51.9 ps
+============= =========== =========== ===========
 
 4.2 Resets
 ----------
@@ -223,16 +232,17 @@ within one clock domain. Shift runs both clocks at 100 MHz with ``scan_mode``
 and ``scan_en`` high. The table gives the chains.
 
 ========== ============ ======================================= =====================
-Chains     Clock        Ports                                   Length (place_run4)
+Chains     Clock        Ports                                   Length (runE)
 ========== ============ ======================================= =====================
-0 to 14    ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``   721 or 722 flip-flops
+0 to 14    ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``   723 or 724 flip-flops
 15         ``fab_clk``  ``scan_in[15]``, ``scan_out[15]``       157 flip-flops
 ========== ============ ======================================= =====================
 
-On ``place_run4`` five ``core_clk`` chains held 721 flip-flops and ten held
-722, 10,982 scan flip-flops in all. On the final database of ``runD`` the
-chains are ordered by clock branch, and the scan shift simulation passed all
-16 chains over 1,448 cycles.
+On the final database of ``runE`` chains 2, 5, 8, 11 and 14 hold 724
+flip-flops and the other ten ``core_clk`` chains hold 723, 11,007 scan
+flip-flops in all. Within each chain the flip-flops are ordered by clock
+branch and then by location. The scan shift simulation passed all 16
+chains over 1,448 cycles on that database.
 
 With ``scan_mode`` high the SRAMs are held disabled, so scan covers neither
 the SRAMs nor the paths through them, and the block has no memory test of its
@@ -265,11 +275,11 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.7 mW (estimate)                             runD, sign-off
-VSS drop                    16.1 mV, 2.56% (estimate), worst at            runD, sign-off
-                            (141.5, 45.9) um, above the macro row
-VDD drop                    16.0 mV, 2.54% (estimate), worst at            runD, sign-off
-                            (187.5, 46.2) um, above the macro row
+Block power                 84.8 mW (estimate)                             runE, sign-off
+VSS drop                    16.2 mV, 2.57% (estimate), worst at            runE, sign-off
+                            (141.2, 45.9) um, above the macro row
+VDD drop                    17.0 mV, 2.69% (estimate), worst at            runE, sign-off
+                            (133.0, 46.2) um, above the macro row
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
 
@@ -277,8 +287,8 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runD`` the block leaves the chip grid 0.44% (2.8 mV) on VSS and
-0.46% (2.9 mV) on VDD. The SRAMs sit at the south edge and draw most of their
+figures of ``runE`` the block leaves the chip grid 0.43% (2.7 mV) on VSS and
+0.31% (1.9 mV) on VDD. The SRAMs sit at the south edge and draw most of their
 current from the south pins. Each profile SRAM has a second VSS strap of its
 own, from the south edge to the macro's top, with its own M7 pin.
 
@@ -353,9 +363,24 @@ SPEF against the netlist net by net, the timing models against each other
 corner by corner, and the resolved constraints on the netlist. No view may
 carry the router's stand-in via of section 10.
 
-The views of ``runD`` were written by this flow from its final database, and
-every view check passed on them. Each check was also seen to fail on a
-damaged copy of its view.
+The views of ``runE`` were written by this flow from its final database, and
+every view check passed on them. Each check has also been seen to fail on a
+damaged copy of its view. The table gives what the checks found on ``runE``.
+
+================= ============================================================
+View              Result of its check on runE
+================= ============================================================
+GDS               the same as the final GDS that sign-off judged, 150 cells,
+                  no shape on V7, M8, V8, M9, V9 or Pad
+LEF               passes against the technology and the ports
+Netlist           66,744 instances (66,730 standard cells and 14 SRAMs)
+Supply netlist    133,488 supply pins, on VDD and VSS
+SPEF              67,973 nets at each of SS, TT and FF
+Liberty           clock-to-output delay at TT 72% and at FF 57% of that at SS
+Constraints       functional mode ``core_clk`` 943 ps and ``fab_clk`` 2,500 ps,
+                  shift mode 10,000 ps on each clock
+Every view        no mention of ``VIA9Pad_ROUTER``
+================= ============================================================
 
 10. Seven-layer technology
 ==========================
@@ -397,7 +422,7 @@ its contents change, so a second run leaves make's timestamps alone.
 With VIA9Pad gone, V9 has no via, and the detailed router crashes in track
 assignment on a cut layer without one. For that reason the block's flow
 adds a stand-in default via on V9 (``VIA9Pad_ROUTER``, 40 nm squares on M7,
-V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runD`` has no shape above
+V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runE`` has no shape above
 M7, but the block's database keeps the definition, and the view checks of
 section 9 keep it out of every view. A chip router of the same version will
 need the same step.
@@ -405,34 +430,45 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runD`` that bear on integration, against the
+The table gives the figures of ``runE`` that bear on integration, against the
 specification's limits. Figures marked as estimates rest on the SRAMs'
 typical-only timing views or on the SRAM power estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runD                                             Source
+Figure                                 Limit                   runE                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              +13.2 ps (estimate)                              sign-off
-Hold, routed                           slack >= 0              -4.0 ps at SS, -7.4 ps at FF on                  sign-off
-                                                               ``pkt_in_tdata[11]``
-Output hold                            slack >= 0              passes                                           sign-off
-Port registers from the mean arrival   47.2 ps                 65.6 ps at SS on 4 of 1,376 registers;           sign-off, own check
-                                                               own check 37.4 ps at SS, 22.5 ps at FF
-Clock slew at TT                       60 ps                   79.1 ps on 3 clock pins                          sign-off
-Signal slew at SS                      320 ps                  242 pins over the limit                          sign-off
-Detailed routing                       no violation            0 at the router, 17,997 at sign-off              router, sign-off
-                                                               (router patches dropped)
-DRC                                    stock block's classes   23,573 V1.M2.EN.2, 176 bends, 41 spacing         sign-off
-LVS                                    clean                   no short; 13 M2 shapes missing from the GDS      sign-off
+Setup, ``core_clk`` at SS, routed      slack >= 0              -7.0 ps on 2 of 23,062 endpoints                 sign-off
+                                                               (``u_lookup.u_bridge.ack_payload_core``)
+Hold, routed                           slack >= 0              +14.2 ps at SS, +11.0 ps at TT, -2.1 ps at FF    sign-off
+                                                               on 4 of 23,060 endpoints
+                                                               (``u_packet_fifo.g_entry[6].word``)
+Output hold                            slack >= 0              passes, +22.3 ps at FF                           sign-off
+Port registers from the mean arrival   47.2 ps                 35.3 ps at SS, 26.5 ps at TT, 25.7 ps at FF,     sign-off, own check
+                                                               none of 1,376 registers over; own check
+                                                               35.3 ps (SS) and 25.7 ps (FF)
+Clock slew at TT                       60 ps                   73.6 ps on 31 of 11,019 clock pins               sign-off
+Signal slew at SS                      320 ps                  97 pins over the limit, worst 455 ps on          sign-off
+                                                               ``scan_mode``
+Detailed routing                       no violation            0 at the router, 0 at sign-off                   router, sign-off
+DRC                                    stock block's classes   16 V1.S.3, every one beside a VSS stack          sign-off
+LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
-M6 tracks under the grid               15%                     8.63%                                            own check
+M6 tracks under the grid               15%                     8.65%                                            own check
 M7 tracks under the grid               25%                     24.48%                                           own check
-SLVT share of cells                    35%                     2.26%                                            own check
+SLVT share of cells                    35%                     2.10% (1,400 of 66,730 cells)                    own check
 Scan shift                             16 of 16 chains         16 of 16 (section 6)                             own check
 Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-The closure record of ``runD`` gives the causes of each miss. The setup
-miss of the run before it lay on the path from a field-map macro's read data
-to the table bridge, which the implementation plan, section 2.1, now takes
-through the select register beside the macro.
+Sign-off of ``runE`` ended SIGNOFF FAIL on the setup, hold, clock slew,
+signal slew and DRC rows of the table. The routing, LVS and port skew
+checks failed only on pending rows under which nothing fails any more. The
+DRC deck ran on 88 of the die's 440 windows, and the other windows were not
+checked.
+
+The run record of ``runE``, section 4, gives the cause of each miss. The
+setup and hold misses come from the fresh detailed route that follows the
+post-route repair, after which the flow reports no timing. An earlier setup
+miss lay on the path from a field-map macro's read data to the table bridge,
+which the implementation plan, section 2.1, now takes through the select
+register beside the macro.

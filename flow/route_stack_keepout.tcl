@@ -6,15 +6,15 @@
 # The deck wants 30 nm corner to corner between two V1 cuts without an M2
 # end-cap (V1.S.3), and the technology LEF gives the router 18 nm. Signal
 # V1s therefore landed diagonally beside the supply stacks' V1 arrays. While
-# the router runs, each array is covered by a V1 blockage 30 nm larger all
-# round, the deck's spacing, because the router may set a cut against a
-# blockage's edge: with 15 nm, runE still had 16 V1.S.3 markers, every one
-# beside a VSS stack. The blockages are removed again before the database
-# is finished, so no view carries them.
+# the router runs, each array is covered by a V1 blockage 22 nm larger all
+# round, so that a cut set against the blockage's corner lies at least 31 nm
+# from the array's corner. With 15 nm (21 nm diagonally), runE still had 16
+# V1.S.3 markers, every one beside a VSS stack. The blockages are removed
+# again before the database is finished, so no view carries them.
 proc ::stack_keepout_add { } {
   set block  [ord::get_db_block]
   set v1     [[ord::get_db_tech] findLayer V1]
-  set margin [ord::microns_to_dbu 0.030]
+  set margin [ord::microns_to_dbu 0.022]
   set count  0
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {

@@ -11,10 +11,10 @@ Each run is named by its work folder under ``build/``. Timing is setup at SS
 on ``core_clk`` with placement parasitics, from the project's own timing
 script on the run's last timed database: ideal clocks for the placement runs,
 and the built tree for ``route_run1``, ``runB`` and ``runC`` (hold at FF, in
-ps, from the same session). For ``runD`` they are the flow's own report
-after the tree stage's repair, also with placement parasitics. Overflow is from global routing, and DRC is the
-detailed router's count after its first pass. Area is the
-standard-cell area from the run's report.
+ps, from the same session). For ``runD`` and ``runE`` they are the flow's
+own report after the tree stage's repair, also with placement parasitics.
+Overflow is from global routing, and DRC is the detailed router's count
+after its first pass. Area is the standard-cell area from the run's report.
 
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 Run           Stage reached          WNS (ps) TNS (ps) Hold  Overflow DRC    Cell area (um2) Hold bufs Cells  Decided
@@ -29,7 +29,8 @@ route_run1    detailed route, pass 1 -43.8    -2,870   -38.3 0        56,018 -- 
 runA          clock tree (trials)    --       --       --    --       --     --              --        --     port register moves by clock gate
 runB          clock tree, setup      -155.2   -4,515   --    --       --     --              --        --     leading-run mask split in lane groups
 runC          final, full sign-off   +3.7     0        -8.6  0        43,824 9,657           10,838    69,689 stacks, table read, gates, chains (runD)
-runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,218           3,552     63,170 run of record (closure record, section 3)
+runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,218           3,552     63,170 chain ends, slew margins, hold margin
+runE          final, full sign-off   +2.2     0        -0.9  0        37,820 9,445           7,039     66,730 release 1.0, from a clean checkout
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -43,5 +44,7 @@ the placed design), the clock tree record (tree trials on the placed design)
 the record of ``route_run1`` (clock tree, global routing and the
 detailed router's crash) and the record of ``runA``, ``runB`` and ``runC``
 (port registers, the leading-run mask, the tree, routing and sign-off),
-and the closure record of ``runD`` (causes found in ``runC``, the fixes by
-class, the run and its sign-off).
+the closure record of ``runD`` (causes found in ``runC``, the fixes by
+class, the run and its sign-off), and the record of ``runE`` (causes found
+in ``runD``, its fixes, and the run from a clean checkout that is release
+1.0).

@@ -15,72 +15,78 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runD`: the
-14 SRAMs on the south edge (dark), the M7 straps, and the flip-flops coloured
-by unit (output stage and packet FIFO in blue, header FIFO orange, admission
-green, lookup yellow, crossbar red; other logic grey).
+The picture (`make picture`) shows the final database of run `runE`, the
+release run: the 14 SRAMs on the south edge (dark), the M7 straps, and the
+flip-flops coloured by unit (output stage and packet FIFO in blue, header
+FIFO orange, admission green, lookup yellow, crossbar red; other logic
+grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
 does not modify. Only SIGNOFF PASS is signed off. **The design is not signed
-off**: the last full sign-off ended SIGNOFF FAIL, and every miss is listed in
+off**: the release run ended SIGNOFF FAIL, and every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
 
-The table gives each target against run `runD`, built stage by stage from
-the sources of 22d7b1a (RTL of 87ddab7) on the frozen outline, and its full
-`signoff run --record` (runs/signoff.csv). The run record is
-`runs/route_run3.rst`. Paths that touch an SRAM rest on the SRAMs'
-typical-only timing views and are estimates.
+The table gives each target against run `runE`, one `make signoff` from a
+clean clone of a11b3d3 on an empty `build/`, and its `signoff run --record`
+(runs/signoff.csv). The run record is `runs/route_run4.rst`. Paths that
+touch an SRAM rest on the SRAMs' typical-only timing views and are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runD, 22d7b1a, sign-off |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runE, a11b3d3, sign-off |
 | Header width and SRAMs | 96 to 160 columns | 96 columns, 12 field-map and 2 profile SRAMs | RTL 87ddab7 |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +13.2 ps | runD, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | -4.0 ps at SS, -7.4 ps at FF on `pkt_in_tdata[11]` (1 or 2 of 23,060 endpoints): **missed** | runD, sign-off |
-| Output hold | >= 0 | passes | runD, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 65.6 ps at SS on 4 of 1,376 registers (`u_lookup.g_select[8]`): **missed**; own check 37.4 ps at SS, 22.5 ps at FF | runD, sign-off and `make check-port-skew` |
-| Clock slew at TT | <= 60 ps | 79.1 ps on 3 of 11,019 clock pins: **missed** | runD, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 242 pins over at SS, worst 424 ps on `scan_mode`: **missed** | runD, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | passes on VDD and VSS | runD, sign-off |
-| Power, workload | -- | 84.7 mW | runD, sign-off |
-| Detailed routing | no violation | router ended at 0; sign-off finds 17,997 (minimum area), from patches the post-route stage dropped: **missed** | runD, sign-off |
-| DRC | no class beyond a stock block's | 23,573 V1.M2.EN.2, 176 bends, 41 spacing markers: **missed** | runD, sign-off |
-| LVS | clean | no short; 13 M2 shapes of the database missing from the GDS: **missed** | runD, sign-off |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | -7.0 ps on 2 of 23,062 endpoints (`u_lookup.u_bridge.ack_payload_core`): **missed** | runE, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +14.2 ps at SS, +11.0 ps at TT, -2.1 ps at FF on 4 of 23,060 endpoints: **missed** | runE, sign-off |
+| Output hold | >= 0 | +22.3 ps at FF, passes | runE, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.3 ps at SS, 26.5 ps at TT, 25.7 ps at FF; own check 35.3 ps (SS) and 25.7 ps (FF) | runE, sign-off and `make check-port-skew` |
+| Clock slew at TT | <= 60 ps | 73.6 ps on 31 of 11,019 clock pins: **missed** | runE, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 97 pins over at SS on three nets, worst 455 ps on `scan_mode`: **missed**; capacitance passes | runE, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.69% (17.0 mV), VSS 2.57% (16.2 mV), estimates | runE, sign-off |
+| Power, workload | -- | 84.8 mW (estimate) | runE, sign-off |
+| Detailed routing | no violation | 0, passes | runE, sign-off |
+| DRC | no class beyond a stock block's | 16 V1.S.3 markers beside the VSS stacks in the 88 windows drawn: **missed** | runE, sign-off |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runE, sign-off |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | bench, 87ddab7 |
 | Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | bench, 87ddab7 |
-| Cells | about 50,000 | 63,170 standard cells, 3,552 of them hold buffers and delay cells | runD |
-| Starting utilization | 46% | 46.1% of the frozen core | runD floorplan |
-| SLVT share of cells | <= 35% | 2.26% (`make check-slvt`) | runD |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runD |
-| M6 tracks lost to the grid | <= 15% | 8.63% | runD |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runD |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles, and a cut chain fails as it must (`make scan-shift`) | runD |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runD's sources |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runD's sources |
+| Cells | about 50,000 | 66,730 standard cells, 7,039 of them hold buffers and delay cells | runE |
+| Starting utilization | 46% | 46.1% of the frozen core | runE floorplan |
+| SLVT share of cells | <= 35% | 2.10% (`make check-slvt`) | runE |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runE |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runE |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runE |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles, and a cut chain fails as it must (`make scan-shift`) | runE |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runE's sources |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runE's sources |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, setup, output hold and IR drop on the
-routed design, and the hand-off views with a check for each.
+scan chains ordered by clock branch, detailed routing, LVS, port skew,
+output hold and IR drop on the routed design, and the hand-off views with a
+check for each.
 
-Open, with causes in the run record of `runD`:
+Open, with causes in the run record of `runE`:
 
-- Routing, DRC and LVS. The router ended with no violation, but the
-  post-route stage's closing extraction dropped the router's patch shapes,
-  and the second VSS straps were copied without their M5 and M6 patches.
-  Both are fixed in the flow (09a0078) and have not run since.
-- Hold on one packet input path, by 4 to 7 ps, after the post-route stage
-  routed the block afresh.
-- Clocks: 4 select registers of field map 8 lie 65.6 ps from the mean at SS,
-  and 3 clock pins have 79 ps of slew at TT.
-- Slew: the `scan_mode` input net has no input buffer.
-- `make signoff` has not run from a clean checkout on these sources, so
-  release 1.0 has not been made.
+- Setup (2 endpoints, 7 ps) and hold at FF (4 endpoints, 2 ps). The
+  post-route stage meets both against the first route and then routes the
+  block afresh, which moves them again.
+- Clock slew on 31 leaf pins and data slew on three nets (`scan_mode`
+  behind one buffer, two placement buffers with 114 and 128 loads). In each
+  case the slew is made in the wire, which the flow's estimates miss.
+- DRC: 16 V1.S.3 markers beside the VSS stacks, where the router's V1
+  keep-out of 15 nm allowed cuts 21 nm away diagonally, against the deck's
+  30 nm.
+
+The flow now carries a 22 nm keep-out (31 nm diagonally), a buffer tree for
+`scan_mode` and a fanout limit of 64 in the placement repair (commits after
+the release).
+They were tried on copies of `runE`'s placed databases only and have not
+run on a full database.
 
 ## Hand-off
 
@@ -90,15 +96,28 @@ obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
 and `make views-check-demo` shows each check failing on a damaged copy. On
-`runD` every view check passes. The integration notes (doc/integration.rst)
+`runE` every view check passes. The integration notes (doc/integration.rst)
 give the outline, pins, supplies, clocks, budgets, scan chains and views for
 the chip.
 
-## Release
+## Release 1.0
 
-Release 1.0 has not been made. It is to be the commit at which one
-`make signoff` from a clean checkout, on a fresh `build/`, gives the
-figures above, with `signoff run --release` run once on it.
+Release 1.0 is commit a11b3d3. One `make signoff FLOW_THREADS=14
+NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean clone of it, on an empty
+`build/`, built run `runE` from synthesis to GDS and views in 2 h 46 min
+and gave every figure in the table above. `signoff run --release` on the
+same database gave SIGNOFF FAIL, with 23 checks passed and routing, drc,
+lvs, slack, clocks and electrical failed. Under the release bars every
+pending item fails, and routing and lvs failed only on pending rows under
+which nothing failed any more (since removed).
+
+It contains the RTL, bench and reference model, the flow and its
+constraints, the seven-layer platform script, the sign-off configuration
+with the locked limits, the own checks, and the hand-off views that `make
+views` writes from the final database. It is not signed off. Its open items
+are setup and hold on six endpoints, clock slew on 31 pins, data slew on
+three nets and 16 V1.S.3 markers, each in `signoff/pending` with its
+figure and cause.
 
 ## Use
 
@@ -121,7 +140,8 @@ Other targets: `make sim` (bench), `make lint`, `make fourstate`,
 `make report-track-share` and `make report-gds-layers` (the hand-off
 reports in `runs/`), `make scan-shift` (scan shift through every chain,
 `SCAN_ODB` names the database), `make signoff` (the sign-off command and
-every own check), `make picture`.
+every own check; `SIGNOFF_ARGS=--record` writes runs/signoff.csv),
+`make picture`.
 
 Required tools, all on the build machine: `signoff` (the sign-off command,
 which judges every result here), OpenROAD with OpenROAD-flow-scripts
