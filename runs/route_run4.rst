@@ -203,7 +203,31 @@ repair: the post-route stage met both against the first route (setup
 +4.6 ps after the swaps, hold repaired to 12 ps but for five pins) and
 has no timing report after the second.
 
-5. Not run or not checked
+5. Trial of a post-route repair without a fresh route
+=====================================================
+
+The setup and hold misses come from the fresh route after the repair, so a
+repair that keeps the routed wires was tried on a copy of ``runE``'s final
+database, outside the flow. With sign-off's SS and FF parasitics read per
+corner, OpenROAD gave the same worst slacks as sign-off (-7.00 ps setup,
+-2.08 ps hold). The session removed the fill, swapped 11 cells to SLVT
+(setup +5 ps margin), put 25 delay cells in front of the hold endpoints
+under 3 ps, legalized only the new cells, and ran ``detailed_route`` on the
+routed block.
+
+The router stopped after its first pass (about 3 minutes) with DRT-1231,
+"Pin u_packet_fifo.g_entry[0].word[527]$_DFF_P_/SE does not have access
+point", a pin on a net that no edit had touched. The same pin stopped it
+with a V1 keep-out of 15, 22 and 30 nm, so the keep-out is not the cause.
+Removing the wires of that pin's net and routing again got further (640
+violations at 80% of the pass, against over a million in ``runC``'s trial)
+and then stopped on the SE pin of another flip-flop. Removing in addition
+the wires of every net on the new cells' neighbours in their rows (140
+nets) changed nothing: the same two pins stopped it in turn. The trial was
+ended there. Whether more such pins would follow, and why the router finds
+no access point on a pin that it reached in the first route, is open.
+
+6. Not run or not checked
 =========================
 
 * The post-route stage still routes the whole block afresh after any change
@@ -214,3 +238,6 @@ has no timing report after the second.
 * The fixes that follow from this record (a buffer tree for ``scan_mode``,
   a fanout limit in the placement repair, a 22 nm V1 keep-out) have not run
   on a full database.
+* The repair trial of section 5 ran in a session of its own on a copy of
+  the database and is not part of the flow. No timing was read after it,
+  since its route did not finish.

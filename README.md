@@ -84,9 +84,9 @@ Open, with causes in the run record of `runE`:
 
 The flow now carries a 22 nm keep-out (31 nm diagonally), a buffer tree for
 `scan_mode` and a fanout limit of 64 in the placement repair (commits after
-the release).
-They were tried on copies of `runE`'s placed databases only and have not
-run on a full database.
+the release). The tree and the fanout limit were tried on copies of
+`runE`'s placed databases, and none of the three has run on a full
+database.
 
 ## Hand-off
 
