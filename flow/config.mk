@@ -145,6 +145,10 @@ ROUTE_ECO ?= 1
 export ROUTE_ECO
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
+# The misses that the second route leaves are mended by threshold swaps,
+# which change no wire, ahead of the final database and DEF.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_eco.tcl
+
 # ------------------------------------------------------------------------------
 # Stage dependencies
 # ------------------------------------------------------------------------------
@@ -162,3 +166,4 @@ $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_w
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl
 $(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

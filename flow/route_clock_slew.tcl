@@ -1,50 +1,64 @@
 # ==============================================================================
 # route_clock_slew.tcl
-# Clock leaf drivers upsized where their sinks' slew is high
+# Buffers for registers that hang far out on a clock tree's upper nets
 # ==============================================================================
 
-# Sign-off holds clock pins to 60 ps of slew at TT. On runD three sinks of one
-# leaf net, a BUFx8 with 15 flip-flops, read 79 ps there after the final
-# route; the tree builder sizes leaves for the estimate before routing. Each
-# leaf driver whose worst sink reads over the limit at the slow corner goes
-# up one size. Returns the names of the drivers changed.
-proc clock_leaf_upsize { block limit_ps } {
-  set next_size {
-    BUFx4_ASAP7_75t_L  BUFx8_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L  BUFx12_ASAP7_75t_L
-    BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-  }
-  set worst [dict create]
+# Sign-off holds clock pins to 60 ps of slew at TT. On runE's final database
+# with sign-off's parasitics, every register over it sat on a net of the
+# tree's upper levels, which the tree builder had spread over up to 100 um:
+# u_packet_fifo.g_entry[4].word[248] (73.6 ps) shares the net of a BUFx12
+# with 14 leaf buffers across 99.7 x 17.0 um, and the g_select, g_input and
+# g_main registers over the limit sit on such nets too. The driver's own slew
+# there is 14 to 38 ps: the rest is made in the wire. Upsizing five of these
+# drivers after the first route (BUFx8 to BUFx12) left the worst pin at
+# 73.6 ps. Here the registers over the limit on a net get a buffer of their
+# own, placed at their centroid, so that their pins are driven over a few um
+# of wire. The buffer adds about 15 ps of latency to them, which the hold and
+# setup repairs that follow see.
+#
+# limit_ps is read at the slow corner: on runD's final database the worst
+# clock pin read 100.4 ps there and 79.1 ps at TT, a ratio of 1.27.
+# Returns the names of the buffers added.
+proc clock_sink_buffer { block limit_ps } {
+  set buffer_cell BUFx4_ASAP7_75t_L
+  set by_net [dict create]
   foreach pin [all_registers -clock_pins] {
-    set slew [get_property $pin slew_max]
-    if { $slew <= $limit_ps } {
+    if { [get_property $pin slew_max] <= $limit_ps } {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       continue
     }
-    foreach driver [[$iterm getNet] getITerms] {
-      if { ![$driver isOutputSignal] } {
-        continue
-      }
-      set name [[$driver getInst] getName]
-      if { ![dict exists $worst $name] || [dict get $worst $name] < $slew } {
-        dict set worst $name $slew
-      }
-    }
+    dict lappend by_net [[$iterm getNet] getName] $pin
   }
-  set changed {}
-  dict for {name slew} $worst {
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    if { ![dict exists $next_size $master] } {
-      utl::warn FLW 991 [format "Clock driver %s (%s): sinks at %.1f ps, no larger size." $name $master $slew]
-      continue
+
+  set added {}
+  set index 0
+  dict for {net_name pins} $by_net {
+    set x_sum 0
+    set y_sum 0
+    set worst 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      incr x_sum $x
+      incr y_sum $y
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    $inst swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
-    utl::info FLW 990 [format "Clock driver %s: sinks at %.1f ps, %s to %s." $name $slew $master [dict get $next_size $master]]
-    lappend changed $name
+    set count [llength $pins]
+    set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
+    set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
+    incr index
+    set name clock_sink_buffer_$index
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    set net [$block findNet ${name}_net]
+    if { $net ne "NULL" } {
+      $net setSigType CLOCK
+    }
+    utl::info FLW 990 [format "Clock net %s: %d registers at up to %.1f ps get %s." \
+                         $net_name $count $worst $name]
+    lappend added $name
   }
-  return $changed
+  return $added
 }

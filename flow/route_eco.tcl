@@ -68,6 +68,23 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock pins far out on the tree's upper nets
+# ------------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 60 ps at TT; 62 ps at the slow corner stands
+# for about 49 ps there, which leaves room for the second route. The new
+# nets get the placement estimate until they are routed.
+source [file join $flow_dir route_clock_slew.tcl]
+set clock_buffers [clock_sink_buffer $block 62.0]
+utl::info FLW 992 "Clock sink buffers added: [llength $clock_buffers]."
+if { [llength $clock_buffers] > 0 } {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Setup by threshold swap
 # ------------------------------------------------------------------------------
 
@@ -179,18 +196,6 @@ set_dont_use [get_lib_cells */$hold_cell]
 dict for {pin_name slack} $skipped {
   utl::warn FLW 981 "Hold miss left at $pin_name: setup slack [format %.1f $slack] ps."
 }
-
-# ------------------------------------------------------------------------------
-# Clock leaf drivers
-# ------------------------------------------------------------------------------
-
-# Sign-off holds clock pins to 60 ps at TT. On runD's final database with
-# sign-off's parasitics, the worst sink read 79.1 ps at TT and 100.4 ps at
-# the slow corner, a ratio of 1.27, so 70 ps at the slow corner stands for
-# about 55 ps at TT. Three sinks of runD were over it.
-source [file join $flow_dir route_clock_slew.tcl]
-set clock_upsized [clock_leaf_upsize $block 70.0]
-utl::info FLW 992 "Clock leaf drivers upsized: [llength $clock_upsized]."
 
 # ------------------------------------------------------------------------------
 # Placement and routing of the new cells
