@@ -87,7 +87,7 @@ if { $setup_before < $setup_margin_ps } {
 #  1. an SLVT cell of the data path goes to LVT;
 #  2. the LVT buffer that drives the capturing register's clock pin goes to
 #     SLVT, which clocks that register (and the others on its leaf) a few ps
-#     earlier.
+#     earlier; not where the leaf clocks a port register.
 # A swap stays only if the endpoint gains, the worst setup slack stays at or
 # above the margin (or where it was), and the hold misses of the block sum to
 # less than before.
@@ -128,6 +128,51 @@ proc final_eco_try { inst twin end_pin setup_floor } {
   $inst swapMaster $old
   return 0
 }
+
+# Port registers are held to the mean clock arrival, so the leaf buffers that
+# clock them keep their timing. The list is made as the tree stage makes it
+# (cts_prepare.tcl): registers that a data input reaches or that reach a
+# data output through logic alone, the scan chain ends included.
+proc final_eco_port_leaves { } {
+  set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en)$}
+  set data_inputs {}
+  set data_outputs {}
+  set block [ord::get_db_block]
+  foreach port [get_ports *] {
+    if { [regexp $excluded [get_name $port]] } {
+      continue
+    }
+    # A fan-in search from a supply port crashes OpenSTA (signal 11)
+    set bterm [$block findBTerm [get_name $port]]
+    if { $bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    switch [get_property $port direction] {
+      input  { lappend data_inputs $port }
+      output { lappend data_outputs $port }
+    }
+  }
+  set leaves [dict create]
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+                      [get_fanin -to $data_outputs -startpoints_only -flat]] {
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set clock_iterm [$inst findITerm CLK]
+    if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        dict set leaves [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $leaves
+}
+set port_leaves [final_eco_port_leaves]
+utl::info FLW 978 "Leaf buffers that clock port registers: [dict size $port_leaves]."
 
 set setup_floor [expr {min($setup_margin_ps, [final_eco_worst max])}]
 set tried [dict create]
@@ -177,6 +222,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
       foreach iterm [[$clock_iterm getNet] getITerms] {
         set driver [$iterm getInst]
         if { [$iterm isOutputSignal] && ![dict exists $tried [$driver getName]] \
+             && ![dict exists $port_leaves [$driver getName]] \
              && [string match BUF* [[$driver getMaster] getName]] } {
           set twin [final_eco_flavor $driver SL]
           if { $twin ne "" } {

@@ -16,8 +16,9 @@
 # of wire. The buffer adds about 15 ps of latency to them, which the hold and
 # setup repairs that follow see.
 #
-# limit_ps is read at the slow corner: on runD's final database the worst
-# clock pin read 100.4 ps there and 79.1 ps at TT, a ratio of 1.27.
+# limit_ps is read at the slow corner. Where the wire makes the slew, TT
+# reads little below it: on runE's final database word[248] read 84.6 ps at
+# the slow corner and 73.6 ps at TT.
 # Returns the names of the buffers added.
 proc clock_sink_buffer { block limit_ps } {
   set buffer_cell BUFx4_ASAP7_75t_L

@@ -71,11 +71,13 @@ foreach inst [$block getInsts] {
 # Clock pins far out on the tree's upper nets
 # ------------------------------------------------------------------------------
 
-# Sign-off holds clock pins to 60 ps at TT; 62 ps at the slow corner stands
-# for about 49 ps there, which leaves room for the second route. The new
-# nets get the placement estimate until they are routed.
+# Sign-off holds clock pins to 60 ps at TT. A wire-made slew reads about as
+# high at TT as at the slow corner, so the limit here is 50 ps at the slow
+# corner, which leaves 10 ps for the second route. On runE's first route,
+# 41 pins read over 62 ps there. The new nets get the placement estimate
+# until they are routed.
 source [file join $flow_dir route_clock_slew.tcl]
-set clock_buffers [clock_sink_buffer $block 62.0]
+set clock_buffers [clock_sink_buffer $block 50.0]
 utl::info FLW 992 "Clock sink buffers added: [llength $clock_buffers]."
 if { [llength $clock_buffers] > 0 } {
   estimate_parasitics -placement
