@@ -36,7 +36,7 @@ proc final_eco_extract { } {
     >@ stdout 2>@ stderr
   file delete [file join [pwd] $::env(DESIGN_NAME).totCap]
   if { ![file exists $spef] } {
-    utl::error FLW 970 "The extraction session wrote no $spef."
+    utl::error FLW 910 "The extraction session wrote no $spef."
   }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -55,7 +55,7 @@ proc final_eco_report { label } {
   set setup [final_eco_worst max]
   set hold  [final_eco_worst min]
   set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  utl::info FLW 971 [format "%s: worst setup %.2f ps, TNS %.2f ps, worst hold %.2f ps." \
+  utl::info FLW 912 [format "%s: worst setup %.2f ps, TNS %.2f ps, worst hold %.2f ps." \
                        $label $setup $tns $hold]
   return [list $setup $hold]
 }
@@ -120,7 +120,7 @@ proc final_eco_try { inst twin end_pin setup_floor } {
   set sum_after   [final_eco_hold_sum]
   if { $slack_after > $slack_before && $setup_after >= $setup_floor \
        && $sum_after >= $sum_before } {
-    utl::info FLW 972 [format "Hold at %s: %s %s to %s, %.2f to %.2f ps." \
+    utl::info FLW 913 [format "Hold at %s: %s %s to %s, %.2f to %.2f ps." \
                          [get_full_name $end_pin] [$inst getName] [$old getName] \
                          [$twin getName] $slack_before $slack_after]
     return 1
@@ -172,7 +172,7 @@ proc final_eco_port_leaves { } {
   return $leaves
 }
 set port_leaves [final_eco_port_leaves]
-utl::info FLW 978 "Leaf buffers that clock port registers: [dict size $port_leaves]."
+utl::info FLW 919 "Leaf buffers that clock port registers: [dict size $port_leaves]."
 
 set setup_floor [expr {min($setup_margin_ps, [final_eco_worst max])}]
 set tried [dict create]
@@ -243,24 +243,24 @@ for { set round 1 } { $round <= 6 } { incr round } {
       }
     }
   }
-  utl::info FLW 973 "Hold round $round: $gained swaps kept."
+  utl::info FLW 914 "Hold round $round: $gained swaps kept."
   if { $gained == 0 } {
     break
   }
 }
-utl::info FLW 974 "Threshold swaps kept for hold: $swaps."
+utl::info FLW 915 "Threshold swaps kept for hold: $swaps."
 
 global_route -end_incremental
 
 lassign [final_eco_report "After the threshold swaps"] setup_after hold_after
 foreach path [find_timing_paths -path_delay min -slack_max 0 \
                 -group_path_count 50 -endpoint_path_count 1] {
-  utl::warn FLW 975 [format "Hold miss left at %s: %.2f ps." \
+  utl::warn FLW 916 [format "Hold miss left at %s: %.2f ps." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
 foreach path [find_timing_paths -path_delay max -slack_max 0 \
                 -group_path_count 50 -endpoint_path_count 1] {
-  utl::warn FLW 976 [format "Setup miss left at %s: %.2f ps." \
+  utl::warn FLW 917 [format "Setup miss left at %s: %.2f ps." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
 
@@ -273,4 +273,4 @@ foreach pin [all_registers -clock_pins] {
     incr clock_over
   }
 }
-utl::info FLW 977 "Clock pins over 76 ps at the slow corner: $clock_over."
+utl::info FLW 918 "Clock pins over 76 ps at the slow corner: $clock_over."

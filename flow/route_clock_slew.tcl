@@ -57,7 +57,7 @@ proc clock_sink_buffer { block limit_ps } {
     if { $net ne "NULL" } {
       $net setSigType CLOCK
     }
-    utl::info FLW 990 [format "Clock net %s: %d registers at up to %.1f ps get %s." \
+    utl::info FLW 993 [format "Clock net %s: %d registers at up to %.1f ps get %s." \
                          $net_name $count $worst $name]
     lappend added $name
   }
