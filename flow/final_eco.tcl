@@ -63,8 +63,9 @@ proc final_eco_report { label } {
 lassign [final_eco_report "Before the threshold swaps"] setup_before hold_before
 
 # The global router follows the swaps. Without it, its database callback
-# crashed at the first swap (signal 11 in addDirtyNet). A swap changes no
-# pin, so it reroutes nothing.
+# crashed at the first swap (signal 11 in addDirtyNet). The incremental
+# route is never ended here: on runF, ending it removed the detailed wires
+# of the 11 nets on the swapped cells, which a swap leaves as they were.
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
@@ -74,23 +75,19 @@ global_route -start_incremental
 set setup_margin_ps 4.0
 set hold_target_ps  1.5
 
-if { $setup_before < $setup_margin_ps } {
-  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_ps \
-    -repair_tns 100 -skip_last_gasp
-}
-
 # ------------------------------------------------------------------------------
 # Hold: SLVT to LVT on the data path, or an earlier capture clock
 # ------------------------------------------------------------------------------
 
 # For each endpoint under the target, in this order:
 #  1. an SLVT cell of the data path goes to LVT;
-#  2. the LVT buffer that drives the capturing register's clock pin goes to
-#     SLVT, which clocks that register (and the others on its leaf) a few ps
-#     earlier; not where the leaf clocks a port register.
+#  2. an LVT buffer or clock gate of the capturing register's clock path,
+#     from the register up (eight cells at most), goes to SLVT, which clocks
+#     that register and the others below the cell a few ps earlier.
 # A swap stays only if the endpoint gains, the worst setup slack stays at or
 # above the margin (or where it was), and the hold misses of the block sum to
-# less than before.
+# less than before, and for a clock-side swap, the port registers' spread
+# allows it.
 
 proc final_eco_flavor { inst vt } {
   set master [[$inst getMaster] getName]
@@ -110,16 +107,22 @@ proc final_eco_hold_sum { } {
 }
 
 # Swaps inst to twin and keeps it if the checks above allow. Returns 1 if kept.
-proc final_eco_try { inst twin end_pin setup_floor } {
+proc final_eco_try { inst twin end_pin setup_floor clock_side } {
   set old [$inst getMaster]
-  set slack_before [get_property $end_pin slack_min]
-  set sum_before   [final_eco_hold_sum]
+  set slack_before  [get_property $end_pin slack_min]
+  set sum_before    [final_eco_hold_sum]
+  set spread_before [final_eco_port_spread $::final_eco_port_pins]
   $inst swapMaster $twin
   set slack_after [get_property $end_pin slack_min]
   set setup_after [final_eco_worst max]
   set sum_after   [final_eco_hold_sum]
+  set spread_ok 1
+  if { $clock_side } {
+    set spread_after [final_eco_port_spread $::final_eco_port_pins]
+    set spread_ok [expr {$spread_after <= max(44.0, $spread_before)}]
+  }
   if { $slack_after > $slack_before && $setup_after >= $setup_floor \
-       && $sum_after >= $sum_before } {
+       && $sum_after >= $sum_before && $spread_ok } {
     utl::info FLW 913 [format "Hold at %s: %s %s to %s, %.2f to %.2f ps." \
                          [get_full_name $end_pin] [$inst getName] [$old getName] \
                          [$twin getName] $slack_before $slack_after]
@@ -129,11 +132,13 @@ proc final_eco_try { inst twin end_pin setup_floor } {
   return 0
 }
 
-# Port registers are held to the mean clock arrival, so the leaf buffers that
-# clock them keep their timing. The list is made as the tree stage makes it
-# (cts_prepare.tcl): registers that a data input reaches or that reach a
-# data output through logic alone, the scan chain ends included.
-proc final_eco_port_leaves { } {
+# Port registers are held to the mean clock arrival (47.15 ps at sign-off), so
+# a clock-side swap stays only if their spread stays within 44 ps, or within
+# what it was. The list is made as the tree stage makes it (cts_prepare.tcl):
+# registers that a data input reaches or that reach a data output through
+# logic alone, the scan chain ends included. The arrivals are the latest of
+# the two corners, which is the slow one on this tree.
+proc final_eco_port_clock_pins { } {
   set excluded {^(core_clk|fab_clk|core_rst_n|fab_rst_n|scan_mode|scan_en)$}
   set data_inputs {}
   set data_outputs {}
@@ -152,32 +157,113 @@ proc final_eco_port_leaves { } {
       output { lappend data_outputs $port }
     }
   }
-  set leaves [dict create]
+  set pins [dict create]
   foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
                       [get_fanin -to $data_outputs -startpoints_only -flat]] {
     if { [$pin is_top_level_port] } {
       continue
     }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set clock_iterm [$inst findITerm CLK]
-    if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" } {
+    # Flip-flops only; a clock gate's enable is an endpoint too
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if { ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]] } {
       continue
     }
-    foreach iterm [[$clock_iterm getNet] getITerms] {
-      if { [$iterm isOutputSignal] } {
-        dict set leaves [[$iterm getInst] getName] 1
+    foreach clock_pin [get_pins -of_objects [$pin instance]] {
+      if { [get_property $clock_pin lib_pin_name] eq "CLK" \
+           && [get_name [get_property $clock_pin clocks]] eq "core_clk" } {
+        dict set pins [get_full_name $clock_pin] $clock_pin
       }
     }
   }
-  return $leaves
+  return [dict values $pins]
 }
-set port_leaves [final_eco_port_leaves]
-utl::info FLW 919 "Leaf buffers that clock port registers: [dict size $port_leaves]."
+
+proc final_eco_port_spread { clock_pins } {
+  set arrivals [lmap pin $clock_pins { get_property $pin arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {max([tcl::mathfunc::max {*}$arrivals] - $mean, \
+                    $mean - [tcl::mathfunc::min {*}$arrivals])}]
+}
+
+set port_clock_pins [final_eco_port_clock_pins]
+set ::final_eco_port_pins $port_clock_pins
+utl::info FLW 919 [format "Port registers: %d, %.1f ps from the mean clock arrival." \
+                     [llength $port_clock_pins] [final_eco_port_spread $port_clock_pins]]
+
+# The resizer's own swap (repair_timing -sequence vt_swap) removed the
+# detailed wires of the nets on the cells that it swapped (seven nets on
+# runF), so the swaps are made here one by one, as for hold. A swap stays if
+# its endpoint gains and the hold misses of the block sum to no more.
+proc final_eco_data_cells { path } {
+  set cells {}
+  foreach pin [[$path path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set out_net ""
+    foreach other [$inst getITerms] {
+      if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
+        set out_net [$other getNet]
+      }
+    }
+    if { $out_net ne "" && [$out_net getSigType] ne "CLOCK" } {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+set setup_swaps 0
+set setup_tried [dict create]
+for { set round 1 } { $round <= 6 } { incr round } {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
+              -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  set gained 0
+  foreach end_pin [lmap path $ends { $path pin }] cells [lmap path $ends { final_eco_data_cells $path }] {
+    foreach inst $cells {
+      if { [get_property $end_pin slack_max] >= $setup_margin_ps } {
+        break
+      }
+      if { [dict exists $setup_tried [$inst getName]] \
+           || ![string match *_L [[$inst getMaster] getName]] } {
+        continue
+      }
+      set twin [final_eco_flavor $inst SL]
+      if { $twin eq "" } {
+        continue
+      }
+      dict set setup_tried [$inst getName] 1
+      set old [$inst getMaster]
+      set slack_before [get_property $end_pin slack_max]
+      set sum_before   [final_eco_hold_sum]
+      $inst swapMaster $twin
+      set slack_after [get_property $end_pin slack_max]
+      if { $slack_after > $slack_before && [final_eco_hold_sum] >= $sum_before } {
+        utl::info FLW 906 [format "Setup at %s: %s %s to %s, %.2f to %.2f ps." \
+                             [get_full_name $end_pin] [$inst getName] [$old getName] \
+                             [$twin getName] $slack_before $slack_after]
+        incr setup_swaps
+        incr gained
+      } else {
+        $inst swapMaster $old
+      }
+    }
+  }
+  if { $gained == 0 } {
+    break
+  }
+}
+utl::info FLW 920 "Threshold swaps kept for setup: $setup_swaps."
 
 set setup_floor [expr {min($setup_margin_ps, [final_eco_worst max])}]
 set tried [dict create]
 set swaps 0
 for { set round 1 } { $round <= 6 } { incr round } {
+  # A swap turned down in one round may be taken in the next, once others
+  # have moved the port registers' spread or the hold misses
+  set tried [dict create]
   set ends [find_timing_paths -path_delay min -slack_max $hold_target_ps \
               -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
   set end_pins [lmap path $ends { $path pin }]
@@ -212,29 +298,41 @@ for { set round 1 } { $round <= 6 } { incr round } {
       }
       set twin [final_eco_flavor $inst L]
       if { $twin ne "" && [string match *_SL [[$inst getMaster] getName]] } {
-        lappend candidates [list $inst $twin]
+        lappend candidates [list $inst $twin 0]
       }
     }
-    # The capture clock's driver
+    # The capture clock's buffers and clock gates, from the register up
     set end_inst [[sta::sta_to_db_pin $end_pin] getInst]
     set clock_iterm [$end_inst findITerm CLK]
-    if { $clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" } {
+    set level 0
+    while { $clock_iterm ne "NULL" && [$clock_iterm getNet] ne "NULL" && $level < 8 } {
+      set driver ""
       foreach iterm [[$clock_iterm getNet] getITerms] {
-        set driver [$iterm getInst]
-        if { [$iterm isOutputSignal] && ![dict exists $tried [$driver getName]] \
-             && ![dict exists $port_leaves [$driver getName]] \
-             && [string match BUF* [[$driver getMaster] getName]] } {
-          set twin [final_eco_flavor $driver SL]
-          if { $twin ne "" } {
-            lappend candidates [list $driver $twin]
-          }
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
         }
       }
+      if { $driver eq "" } {
+        break
+      }
+      set driver_master [[$driver getMaster] getName]
+      if { [string match BUF* $driver_master] } {
+        set clock_iterm [$driver findITerm A]
+      } elseif { [string match ICG* $driver_master] } {
+        set clock_iterm [$driver findITerm CLK]
+      } else {
+        break
+      }
+      set twin [final_eco_flavor $driver SL]
+      if { $twin ne "" && ![dict exists $tried [$driver getName]] } {
+        lappend candidates [list $driver $twin 1]
+      }
+      incr level
     }
     foreach candidate $candidates {
-      lassign $candidate inst twin
+      lassign $candidate inst twin clock_side
       dict set tried [$inst getName] 1
-      if { [final_eco_try $inst $twin $end_pin $setup_floor] } {
+      if { [final_eco_try $inst $twin $end_pin $setup_floor $clock_side] } {
         incr swaps
         incr gained
       }
@@ -250,9 +348,21 @@ for { set round 1 } { $round <= 6 } { incr round } {
 }
 utl::info FLW 915 "Threshold swaps kept for hold: $swaps."
 
-global_route -end_incremental
+# Every signal net keeps its wires
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    utl::warn FLW 907 "Net [$net getName] has no wires after the swaps."
+    incr unrouted
+  }
+}
+if { $unrouted > 0 } {
+  utl::error FLW 909 "$unrouted nets lost their wires in the threshold swaps."
+}
 
 lassign [final_eco_report "After the threshold swaps"] setup_after hold_after
+utl::info FLW 908 [format "Port registers %.1f ps from the mean clock arrival after the swaps." \
+                     [final_eco_port_spread $port_clock_pins]]
 foreach path [find_timing_paths -path_delay min -slack_max 0 \
                 -group_path_count 50 -endpoint_path_count 1] {
   utl::warn FLW 916 [format "Hold miss left at %s: %.2f ps." \
