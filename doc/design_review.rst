@@ -164,5 +164,8 @@ On ``runD`` the markers came from the router's patch shapes, which the
 post-route stage dropped, and from the second straps' copied stacks. On
 ``runE``, where both were fixed, ``ir`` passed again (VDD 2.69%, VSS 2.57%)
 and ``drc`` found 16 V1.S.3 markers, every one beside a VSS stack and none
-in the channel rows. The run records of ``runD`` and ``runE`` give the
+in the channel rows. On ``runF``, with a wider V1 keep-out at the stacks,
+``ir`` passed (VDD 2.74%, VSS 2.55%) and ``drc`` found 6 V1.S.3 markers,
+again every one beside a VSS stack and none in the channel rows, so R8
+stays open. The run records of ``runD``, ``runE`` and ``runF`` give the
 figures.

@@ -17,9 +17,12 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The block is not signed off. The run of record is ``runE``, the run of
-release 1.0 from commit a11b3d3, whose sign-off ended SIGNOFF FAIL. Every
-figure below is from ``runE`` unless its table names another run. Each
+The block is not signed off. The run of record is ``runF``, whose sign-off
+passes every check but DRC (6 V1.S.3 markers beside the VSS stacks). Each
+table names the run of its figures: the outline, power and results tables
+give ``runF``; the clock, scan and view sections still give ``runE``, the
+run of release 1.0 (commit a11b3d3), and were not measured again on
+``runF``. Each
 figure is given once, in a table, and those that rest on the SRAMs'
 typical-only views are marked as estimates.
 
@@ -34,13 +37,13 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runE
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runE
+Die                              394.63 x 102.33 um (40,382.7 um2)            runF
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runF
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   66,730 routed, 7,039 of them hold buffers    runE
+Standard cells                   66,674 routed, 6,630 of them hold buffers    runF
                                  and delay cells
-Standard-cell area               9,445 um2                                    runE
+Standard-cell area               9,477 um2                                    runF
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -275,11 +278,11 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.8 mW (estimate)                             runE, sign-off
-VSS drop                    16.2 mV, 2.57% (estimate), worst at            runE, sign-off
-                            (141.2, 45.9) um, above the macro row
-VDD drop                    17.0 mV, 2.69% (estimate), worst at            runE, sign-off
-                            (133.0, 46.2) um, above the macro row
+Block power                 84.8 mW (estimate)                             runF, sign-off
+VSS drop                    16.1 mV, 2.55% (estimate), worst at            runF, sign-off
+                            (142.0, 45.9) um, above the macro row
+VDD drop                    17.2 mV, 2.74% (estimate), worst at            runF, sign-off
+                            (302.3, 46.2) um, above the macro row
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
 
@@ -287,8 +290,8 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runE`` the block leaves the chip grid 0.43% (2.7 mV) on VSS and
-0.31% (1.9 mV) on VDD. The SRAMs sit at the south edge and draw most of their
+figures of ``runF`` the block leaves the chip grid 0.45% (2.8 mV) on VSS and
+0.26% (1.7 mV) on VDD. The SRAMs sit at the south edge and draw most of their
 current from the south pins. Each profile SRAM has a second VSS strap of its
 own, from the south edge to the macro's top, with its own M7 pin.
 
@@ -364,7 +367,8 @@ corner by corner, and the resolved constraints on the netlist. No view may
 carry the router's stand-in via of section 10.
 
 The views of ``runE`` were written by this flow from its final database, and
-every view check passed on them. Each check has also been seen to fail on a
+every view check passed on them; every view check passed on ``runF``'s views
+as well (67,908 nets in each SPEF). Each check has also been seen to fail on a
 damaged copy of its view. The table gives what the checks found on ``runE``.
 
 ================= ============================================================
@@ -430,45 +434,36 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runE`` that bear on integration, against the
+The table gives the figures of ``runF`` that bear on integration, against the
 specification's limits. Figures marked as estimates rest on the SRAMs'
 typical-only timing views or on the SRAM power estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runE                                             Source
+Figure                                 Limit                   runF                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              -7.0 ps on 2 of 23,062 endpoints                 sign-off
-                                                               (``u_lookup.u_bridge.ack_payload_core``)
-Hold, routed                           slack >= 0              +14.2 ps at SS, +11.0 ps at TT, -2.1 ps at FF    sign-off
-                                                               on 4 of 23,060 endpoints
-                                                               (``u_packet_fifo.g_entry[6].word``)
-Output hold                            slack >= 0              passes, +22.3 ps at FF                           sign-off
-Port registers from the mean arrival   47.2 ps                 35.3 ps at SS, 26.5 ps at TT, 25.7 ps at FF,     sign-off, own check
+Setup, ``core_clk`` at SS, routed      slack >= 0              +6.6 ps                                          sign-off
+Hold, routed                           slack >= 0              +8.0 ps at SS, +7.2 ps at TT, +1.9 ps at FF      sign-off
+Output hold                            slack >= 0              +21.3 ps at FF                                   sign-off
+Port registers from the mean arrival   47.2 ps                 35.3 ps at SS, 24.7 ps at TT, 22.0 ps at FF,     sign-off, own check
                                                                none of 1,376 registers over; own check
-                                                               35.3 ps (SS) and 25.7 ps (FF)
-Clock slew at TT                       60 ps                   73.6 ps on 31 of 11,019 clock pins               sign-off
-Signal slew at SS                      320 ps                  97 pins over the limit, worst 455 ps on          sign-off
-                                                               ``scan_mode``
+                                                               35.3 ps (SS) and 22.0 ps (FF)
+Clock slew at TT                       60 ps                   53.4 ps                                          sign-off
+Signal slew at SS                      320 ps                  none over, worst 283 ps                          sign-off
 Detailed routing                       no violation            0 at the router, 0 at sign-off                   router, sign-off
-DRC                                    stock block's classes   16 V1.S.3, every one beside a VSS stack          sign-off
+DRC                                    stock block's classes   6 V1.S.3, every one beside a VSS stack           sign-off
 LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
 M6 tracks under the grid               15%                     8.65%                                            own check
 M7 tracks under the grid               25%                     24.48%                                           own check
-SLVT share of cells                    35%                     2.10% (1,400 of 66,730 cells)                    own check
-Scan shift                             16 of 16 chains         16 of 16 (section 6)                             own check
+SLVT share of cells                    35%                     2.20% (1,468 of 66,674 cells)                    own check
+Scan shift                             16 of 16 chains         16 of 16 in 1,448 cycles                         own check
 Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-Sign-off of ``runE`` ended SIGNOFF FAIL on the setup, hold, clock slew,
-signal slew and DRC rows of the table. The routing, LVS and port skew
-checks failed only on pending rows under which nothing fails any more. The
-DRC deck ran on 88 of the die's 440 windows, and the other windows were not
-checked.
-
-The run record of ``runE``, section 4, gives the cause of each miss. The
-setup and hold misses come from the fresh detailed route that follows the
-post-route repair, after which the flow reports no timing. An earlier setup
-miss lay on the path from a field-map macro's read data to the table bridge,
-which the implementation plan, section 2.1, now takes through the select
-register beside the macro.
+Sign-off of ``runF`` passes every check but DRC, whose 6 V1.S.3 markers are
+on the pending list. The DRC deck ran on 88 of the die's 440 windows, and
+the other windows were not checked. The run record of ``runF`` gives the
+cause of each earlier miss and the fixes: clock sink buffers for registers
+far out on the tree's upper nets, and swaps between LVT and SLVT cells on
+the routed design, which mend the setup and hold that the post-route
+stage's second route moves without changing a wire.

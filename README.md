@@ -15,78 +15,73 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runE`, the
-release run: the 14 SRAMs on the south edge (dark), the M7 straps, and the
+The picture (`make picture`) shows the final database of run `runF`: the 14 SRAMs on the south edge (dark), the M7 straps, and the
 flip-flops coloured by unit (output stage and packet FIFO in blue, header
 FIFO orange, admission green, lookup yellow, crossbar red; other logic
 grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
 does not modify. Only SIGNOFF PASS is signed off. **The design is not signed
-off**: the release run ended SIGNOFF FAIL, and every miss is listed in
-`signoff/pending`.
+off**: on run `runF` every check passes but `drc`, which finds 6 V1.S.3
+markers beside the VSS stacks, listed in `signoff/pending`.
 
 ## Targets and results
 
-The table gives each target against run `runE`, one `make signoff` from a
-clean clone of a11b3d3 on an empty `build/`, and its `signoff run --record`
-(runs/signoff.csv). The run record is `runs/route_run4.rst`. Paths that
-touch an SRAM rest on the SRAMs' typical-only timing views and are
-estimates.
+The table gives each target against run `runF` and its `signoff run
+--record` (runs/signoff.csv). `runF` was built in a clean clone on an empty
+`build/` with 12 flow threads: synthesis to the first detailed route from
+the sources of 6bceed1, and from the post-route stage on with the scripts of
+79e8b03, which differ only in the post-route and final report stages
+(record of `runF`, section 3). The sign-off ran on c31bf32, whose pending
+list holds only the DRC row. Paths that touch an SRAM rest on the SRAMs'
+typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runE, a11b3d3, sign-off |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runF, sign-off |
 | Header width and SRAMs | 96 to 160 columns | 96 columns, 12 field-map and 2 profile SRAMs | RTL 87ddab7 |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | -7.0 ps on 2 of 23,062 endpoints (`u_lookup.u_bridge.ack_payload_core`): **missed** | runE, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | +14.2 ps at SS, +11.0 ps at TT, -2.1 ps at FF on 4 of 23,060 endpoints: **missed** | runE, sign-off |
-| Output hold | >= 0 | +22.3 ps at FF, passes | runE, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.3 ps at SS, 26.5 ps at TT, 25.7 ps at FF; own check 35.3 ps (SS) and 25.7 ps (FF) | runE, sign-off and `make check-port-skew` |
-| Clock slew at TT | <= 60 ps | 73.6 ps on 31 of 11,019 clock pins: **missed** | runE, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 97 pins over at SS on three nets, worst 455 ps on `scan_mode`: **missed**; capacitance passes | runE, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.69% (17.0 mV), VSS 2.57% (16.2 mV), estimates | runE, sign-off |
-| Power, workload | -- | 84.8 mW (estimate) | runE, sign-off |
-| Detailed routing | no violation | 0, passes | runE, sign-off |
-| DRC | no class beyond a stock block's | 16 V1.S.3 markers beside the VSS stacks in the 88 windows drawn: **missed** | runE, sign-off |
-| LVS | clean | no short, no open, no shape missing from the GDS: passes | runE, sign-off |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +6.6 ps, passes | runF, 79e8b03, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +8.0 ps at SS, +7.2 ps at TT, +1.9 ps at FF, passes | runF, sign-off |
+| Output hold | >= 0 | +21.3 ps at FF, passes | runF, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.3 ps at SS, 24.7 ps at TT, 22.0 ps at FF, passes | runF, sign-off |
+| Clock slew at TT | <= 60 ps | 53.4 ps, passes | runF, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 283 ps worst at SS, capacitance 17.1 of 23.0 fF at FF, passes | runF, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.74% (17.2 mV), VSS 2.55% (16.1 mV), estimates | runF, sign-off |
+| Power, workload | -- | 84.8 mW (estimate) | runF, sign-off |
+| Detailed routing | no violation | 0, passes | runF, sign-off |
+| DRC | no class beyond a stock block's | 6 V1.S.3 markers beside the VSS stacks in the 88 windows drawn: **missed** | runF, sign-off |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runF, sign-off |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | bench, 87ddab7 |
 | Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | bench, 87ddab7 |
-| Cells | about 50,000 | 66,730 standard cells, 7,039 of them hold buffers and delay cells | runE |
-| Starting utilization | 46% | 46.1% of the frozen core | runE floorplan |
-| SLVT share of cells | <= 35% | 2.10% (`make check-slvt`) | runE |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runE |
-| M6 tracks lost to the grid | <= 15% | 8.65% | runE |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runE |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles, and a cut chain fails as it must (`make scan-shift`) | runE |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runE's sources |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runE's sources |
+| Cells | about 50,000 | 66,674 standard cells, 6,630 of them hold buffers and delay cells | runF |
+| Starting utilization | 46% | 46.1% of the frozen core | runF floorplan |
+| SLVT share of cells | <= 35% | 2.20% (`make check-slvt`) | runF |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runF |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runF |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runF |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runF |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runF's sources |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runF's sources |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, detailed routing, LVS, port skew,
-output hold and IR drop on the routed design, and the hand-off views with a
-check for each.
+scan chains ordered by clock branch, and on the routed design detailed
+routing, LVS, setup and hold at every corner, output hold, port skew, clock
+and data slew, IR drop, and the hand-off views with a check for each.
 
-Open, with causes in the run record of `runE`:
+Open, with its cause in the run record of `runF`:
 
-- Setup (2 endpoints, 7 ps) and hold at FF (4 endpoints, 2 ps). The
-  post-route stage meets both against the first route and then routes the
-  block afresh, which moves them again.
-- Clock slew on 31 leaf pins and data slew on three nets (`scan_mode`
-  behind one buffer, two placement buffers with 114 and 128 loads). In each
-  case the slew is made in the wire, which the flow's estimates miss.
-- DRC: 16 V1.S.3 markers beside the VSS stacks, where the router's V1
-  keep-out of 15 nm allowed cuts 21 nm away diagonally, against the deck's
-  30 nm.
+- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`). The router
+  keeps its V1 cuts 22 nm from each stack (31 nm diagonally, against the
+  deck's 30 nm); why these six remain was not traced.
 
-The flow now carries a 22 nm keep-out (31 nm diagonally), a buffer tree for
-`scan_mode` and a fanout limit of 64 in the placement repair (commits after
-the release). The tree and the fanout limit were tried on copies of
-`runE`'s placed databases, and none of the three has run on a full
-database.
+The post-route stage buffers registers whose clock pins read over 50 ps
+after the first route and then routes the block afresh. The misses that
+the second route leaves are mended ahead of the final database by swaps
+between LVT and SLVT cells, which change no wire (`flow/final_eco.tcl`).
 
 ## Hand-off
 
@@ -96,7 +91,7 @@ obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
 and `make views-check-demo` shows each check failing on a damaged copy. On
-`runE` every view check passes. The integration notes (doc/integration.rst)
+`runF` every view check passes. The integration notes (doc/integration.rst)
 give the outline, pins, supplies, clocks, budgets, scan chains and views for
 the chip.
 
