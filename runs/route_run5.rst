@@ -200,6 +200,40 @@ Capacitance       passes                                       17.1 of 23.0 fF a
 Power             84.8 mW                                      84.8 mW
 ================= ============================================ ============================================
 
+The own checks that ``make signoff`` ran after the sign-off all passed,
+and each damaged-input demonstration failed as it must. ``make signoff``
+exited with status 2, for the sign-off's failure on the pending rows alone.
+
+============================== ====================================================
+Check                          runF
+============================== ====================================================
+Port skew (own), SS and FF     35.3 ps and 22.0 ps against 47.2 ps, pass
+Track share M6, M7             8.65% and 24.48%, pass
+SLVT share                     2.20% (1,468 of 66,674 cells), pass
+Shapes on V7 to Pad            none, highest layer M7, pass
+Scan shift                     16 of 16 chains in 1,448 cycles, pass; a cut chain
+                               fails as it must
+Four-state, reset tree         pass; each planted fault fails as it must
+Views                          every view check passes (SPEF with 67,908 nets at
+                               SS, TT and FF; Liberty clock-to-output 73% at TT
+                               and 57% at FF of SS; SDC per mode; no router via)
+============================== ====================================================
+
+4.1 Sign-off with the updated pending list
+------------------------------------------
+
+``signoff run --record`` on the same database with the pending list of
+c31bf32 (10 jobs, 25 minutes) ended SIGNOFF OPEN: 27 checks passed, drc
+stayed open on its pending row, and it wrote ``runs/signoff.csv`` (setup
+slack 0.00655 ns, hold slack 0.001904 ns, cell area 9,477.39 um2, power
+84.8 mW). Every figure of the table above is the same in both sign-off
+runs.
+
+The six V1.S.3 marker boxes are 4 to 12 nm wide and 28 to 33 nm tall, at x
+3.88 to 3.98 um past a multiple of the strap pitch. Which pairs of cuts
+they join, and whether the deck measures the corner distance as the router
+keep-out assumes, was not traced.
+
 The flow's own final report agreed with sign-off on timing: its swap stage
 read setup +6.55 ps and hold +1.90 ps after the swaps, and sign-off read
 +6.55 ps at SS and +1.90 ps at FF.

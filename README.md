@@ -22,8 +22,8 @@ grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
 does not modify. Only SIGNOFF PASS is signed off. **The design is not signed
-off**: on run `runF` every check passes but `drc`, which finds 6 V1.S.3
-markers beside the VSS stacks, listed in `signoff/pending`.
+off**: on run `runF` sign-off ends SIGNOFF OPEN, with 27 checks passed and
+`drc` open on its pending row (6 V1.S.3 markers beside the VSS stacks).
 
 ## Targets and results
 
