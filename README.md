@@ -33,8 +33,9 @@ The table gives each target against run `runF` and its `signoff run
 the sources of 6bceed1, and from the post-route stage on with the scripts of
 79e8b03, which differ only in the post-route and final report stages
 (record of `runF`, section 3). The sign-off ran on c31bf32, whose pending
-list holds only the DRC row. Paths that touch an SRAM rest on the SRAMs'
-typical-only timing views and are estimates.
+list holds only the DRC row. The run record is `runs/route_run5.rst`. Paths
+that touch an SRAM rest on the SRAMs' typical-only timing views and are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
