@@ -461,7 +461,8 @@ Power and static drop                  3% per rail             section 7.2 (esti
 ====================================== ======================= ================================================ ===================
 
 Sign-off of ``runF`` passes every check but DRC, whose 6 V1.S.3 markers are
-on the pending list. The DRC deck ran on 88 of the die's 440 windows, and
+on the pending list; each pairs a cut of a VSS stack with a cut inside a
+scan flip-flop. The DRC deck ran on 88 of the die's 440 windows, and
 the other windows were not checked. The run record of ``runF`` gives the
 cause of each earlier miss and the fixes: clock sink buffers for registers
 far out on the tree's upper nets, and swaps between LVT and SLVT cells on

@@ -230,9 +230,13 @@ slack 0.00655 ns, hold slack 0.001904 ns, cell area 9,477.39 um2, power
 runs.
 
 The six V1.S.3 marker boxes are 4 to 12 nm wide and 28 to 33 nm tall, at x
-3.88 to 3.98 um past a multiple of the strap pitch. Which pairs of cuts
-they join, and whether the deck measures the corner distance as the router
-keep-out assumes, was not traced.
+3.88 to 3.98 um past a multiple of the strap pitch. Read in the final GDS
+after the sign-off, each joins a V1 of a VSS stack's via array
+(``VIA_via1_2_544_18_1_2_78_78``) to a V1 drawn inside an
+``SDFHx1_ASAP7_75t_L`` cell's own layout, corner to corner. No router cut
+is involved, so no router keep-out can remove them: the fix lies in the
+placement (no scan flip-flop under a stack column) or in the stacks, and
+has not been made.
 
 The flow's own final report agreed with sign-off on timing: its swap stage
 read setup +6.55 ps and hold +1.90 ps after the swaps, and sign-off read
@@ -251,8 +255,9 @@ standard-cell area. 1,468 cells are SLVT (2.20%).
   scripts (section 3). A run from a clean checkout of the last commit has
   not been made.
 * The DRC deck ran on 88 of the die's 440 windows, drawn by sign-off; the
-  other windows were not checked. Why six V1.S.3 markers remain beside the
-  VSS stacks with a 22 nm keep-out was not traced.
+  other windows were not checked. The six V1.S.3 markers that remain pair
+  stack cuts with cuts inside scan flip-flops (section 4.1); no fix for
+  them has run.
 * The clock sink buffers are BUFx4 cells, and on ``g_input[7]`` one drives
   11 port registers with 37.4 ps of delay at FF, which the hold repair saw
   only on the placement estimate. The swap stage recovered hold and the

@@ -75,9 +75,11 @@ and data slew, IR drop, and the hand-off views with a check for each.
 
 Open, with its cause in the run record of `runF`:
 
-- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`). The router
-  keeps its V1 cuts 22 nm from each stack (31 nm diagonally, against the
-  deck's 30 nm); why these six remain was not traced.
+- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`, where the
+  router's own cuts were the cause). Each of the six pairs a cut of a
+  stack's via array with a cut drawn inside a scan flip-flop
+  (`SDFHx1_ASAP7_75t_L`), which the router's keep-out cannot move; the fix
+  lies in placement or in the stacks and has not been made.
 
 The post-route stage buffers registers whose clock pins read over 50 ps
 after the first route and then routes the block afresh. The misses that
