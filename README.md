@@ -75,8 +75,8 @@ and data slew, IR drop, and the hand-off views with a check for each.
 
 Open, with its cause in the run record of `runF`:
 
-- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`, where the
-  router's own cuts were the cause). Each of the six pairs a cut of a
+- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`; the wider
+  router keep-out of `runF` removed ten). Each of the six pairs a cut of a
   stack's via array with a cut drawn inside a scan flip-flop
   (`SDFHx1_ASAP7_75t_L`), which the router's keep-out cannot move; the fix
   lies in placement or in the stacks and has not been made.
