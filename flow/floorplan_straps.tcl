@@ -162,6 +162,64 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# M2 end-caps of the rail cuts
+# ------------------------------------------------------------------------------
+
+# The deck wants 30 nm corner to corner between two V1 cuts when neither has
+# an M2 end-cap of more than 5 nm (V1.S.3), and 27 nm when one of them has one
+# (V1.S.4). pdngen draws each stack's V1 pair with M2 2 nm past the outer cut
+# edges (5 nm with the V2 pad), which the deck does not count as an end-cap.
+# Scan flip-flops (SDFHx1) draw a V1 27 nm above the VSS rail, so wherever
+# one sat a few nm beside a stack's outer cut, the pair broke V1.S.3 (all six
+# markers of the last full run). With 8 nm of M2 past the outer edges, the
+# stack cuts count as end-capped and V1.S.4 holds at 27 nm. Only the M2 pad
+# grows; the cuts, and therefore the grid's resistance, are unchanged.
+set cap_dbu [ord::microns_to_dbu 0.008]
+set cap_vias {}
+foreach via [$block getVias] {
+  if { ![$via hasParams] } {
+    continue
+  }
+  set params [$via getViaParams]
+  if { [[$params getCutLayer] getName] ne "V1" } {
+    continue
+  }
+  if { [$params getXTopEnclosure] < $cap_dbu } {
+    $params setXTopEnclosure $cap_dbu
+    $via setViaParams $params
+  }
+  lappend cap_vias [$via getName]
+}
+if { [llength $cap_vias] == 0 } {
+  utl::error FLW 946 "No V1 via in the grid's stacks."
+}
+# A via sbox keeps the bounding box of the via it was made with, so every one
+# is drawn anew.
+set redrawn 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set old {}
+    foreach sbox [$swire getWires] {
+      if { [$sbox isVia] && [$sbox getBlockVia] ne "NULL" &&
+           [[$sbox getBlockVia] getName] in $cap_vias } {
+        lappend old $sbox
+      }
+    }
+    foreach sbox $old {
+      lassign [$sbox getViaXY] x y
+      set via  [$sbox getBlockVia]
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $via $x $y $type
+      incr redrawn
+    }
+  }
+}
+puts [format "Grid: M2 end-caps of %.3f um on %s, %d stack vias redrawn" \
+  [ord::dbu_to_microns $cap_dbu] [join $cap_vias ", "] $redrawn]
+
+# ------------------------------------------------------------------------------
 # Supply pins
 # ------------------------------------------------------------------------------
 
