@@ -159,13 +159,18 @@ corner is about 10 ps short before clock skew, and is repaired in the flow.
 R7 is closed by the sign-off of ``runD``. Its ``ir`` check passed on VDD
 and VSS at the workload power (84.7 mW), with M6 at 8.63% and M7 at 24.48%
 of their tracks, after a second VSS strap was added over each profile SRAM.
-R8 stays open, because ``drc`` did not pass on ``runD`` or on ``runE``.
+R8 stayed open while ``drc`` did not pass, on ``runD`` and on ``runE``.
 On ``runD`` the markers came from the router's patch shapes, which the
 post-route stage dropped, and from the second straps' copied stacks. On
 ``runE``, where both were fixed, ``ir`` passed again (VDD 2.69%, VSS 2.57%)
 and ``drc`` found 16 V1.S.3 markers, every one beside a VSS stack and none
 in the channel rows. On ``runF``, with a wider V1 keep-out at the stacks,
 ``ir`` passed (VDD 2.74%, VSS 2.55%) and ``drc`` found 6 V1.S.3 markers,
-again every one beside a VSS stack and none in the channel rows, so R8
-stays open. The run records of ``runD``, ``runE`` and ``runF`` give the
+again every one beside a VSS stack and none in the channel rows. Each
+paired a stack's V1 with the V1 that a scan flip-flop draws 27 nm above the
+rail, and the stacks' V1 pairs now carry M2 end-caps of 8 nm. R8 is closed
+by the sign-off of ``runG``, a full run from a clean checkout: ``drc``
+passed with no marker in the 88 windows drawn, and ``ir`` passed again
+(VDD 2.74%, VSS 2.55%), with M6 at 8.65% and M7 at 24.48% of their tracks.
+The run records of ``runD``, ``runE``, ``runF`` and ``runG`` give the
 figures.

@@ -17,12 +17,12 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The block is not signed off. The run of record is ``runF``, whose sign-off
-passes every check but DRC (6 V1.S.3 markers beside the VSS stacks). Each
-table names the run of its figures: the outline, power and results tables
-give ``runF``; the clock, scan and view sections still give ``runE``, the
-run of release 1.0 (commit a11b3d3), and were not measured again on
-``runF``. Each
+The block is signed off on run ``runG``, one ``make signoff`` from a clean
+checkout of eea0948, whose sign-off ended SIGNOFF PASS. Each table names
+the run of its figures: the outline, power and results tables give
+``runG``; the clock, scan and view sections still give ``runE``, the run of
+release 1.0 (commit a11b3d3), and were not measured again on ``runF`` or
+``runG``. Each
 figure is given once, in a table, and those that rest on the SRAMs'
 typical-only views are marked as estimates.
 
@@ -37,13 +37,13 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runF
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runF
+Die                              394.63 x 102.33 um (40,382.7 um2)            runG
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runG
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   66,674 routed, 6,630 of them hold buffers    runF
+Standard cells                   66,697 routed, 6,653 of them hold buffers    runG
                                  and delay cells
-Standard-cell area               9,477 um2                                    runF
+Standard-cell area               9,479 um2                                    runG
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -278,10 +278,10 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.8 mW (estimate)                             runF, sign-off
-VSS drop                    16.1 mV, 2.55% (estimate), worst at            runF, sign-off
+Block power                 84.8 mW (estimate)                             runG, sign-off
+VSS drop                    16.0 mV, 2.55% (estimate), worst at            runG, sign-off
                             (142.0, 45.9) um, above the macro row
-VDD drop                    17.2 mV, 2.74% (estimate), worst at            runF, sign-off
+VDD drop                    17.2 mV, 2.74% (estimate), worst at            runG, sign-off
                             (302.3, 46.2) um, above the macro row
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
@@ -290,7 +290,7 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runF`` the block leaves the chip grid 0.45% (2.8 mV) on VSS and
+figures of ``runG`` the block leaves the chip grid 0.45% (2.9 mV) on VSS and
 0.26% (1.7 mV) on VDD. The SRAMs sit at the south edge and draw most of their
 current from the south pins. Each profile SRAM has a second VSS strap of its
 own, from the south edge to the macro's top, with its own M7 pin.
@@ -368,7 +368,7 @@ carry the router's stand-in via of section 10.
 
 The views of ``runE`` were written by this flow from its final database, and
 every view check passed on them; every view check passed on ``runF``'s views
-as well (67,908 nets in each SPEF). Each check has also been seen to fail on a
+(67,908 nets in each SPEF) and on ``runG``'s (67,931 nets in each SPEF). Each check has also been seen to fail on a
 damaged copy of its view. The table gives what the checks found on ``runE``.
 
 ================= ============================================================
@@ -434,37 +434,38 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runF`` that bear on integration, against the
+The table gives the figures of ``runG`` that bear on integration, against the
 specification's limits. Figures marked as estimates rest on the SRAMs'
 typical-only timing views or on the SRAM power estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runF                                             Source
+Figure                                 Limit                   runG                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              +6.6 ps                                          sign-off
-Hold, routed                           slack >= 0              +8.0 ps at SS, +7.2 ps at TT, +1.9 ps at FF      sign-off
-Output hold                            slack >= 0              +21.3 ps at FF                                   sign-off
-Port registers from the mean arrival   47.2 ps                 35.3 ps at SS, 24.7 ps at TT, 22.0 ps at FF,     sign-off, own check
+Setup, ``core_clk`` at SS, routed      slack >= 0              +9.1 ps                                          sign-off
+Hold, routed                           slack >= 0              +3.3 ps at SS, +5.6 ps at TT, +0.07 ps at FF     sign-off
+Output hold                            slack >= 0              +21.9 ps at FF                                   sign-off
+Port registers from the mean arrival   47.2 ps                 35.8 ps at SS, 25.4 ps at TT, 22.5 ps at FF,     sign-off, own check
                                                                none of 1,376 registers over; own check
-                                                               35.3 ps (SS) and 22.0 ps (FF)
-Clock slew at TT                       60 ps                   53.4 ps                                          sign-off
-Signal slew at SS                      320 ps                  none over, worst 283 ps                          sign-off
+                                                               35.8 ps (SS) and 22.5 ps (FF)
+Clock slew at TT                       60 ps                   52.2 ps                                          sign-off
+Signal slew at SS                      320 ps                  none over, worst 281 ps                          sign-off
 Detailed routing                       no violation            0 at the router, 0 at sign-off                   router, sign-off
-DRC                                    stock block's classes   6 V1.S.3, every one beside a VSS stack           sign-off
+DRC                                    stock block's classes   0 in the 88 windows drawn                        sign-off
 LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
 M6 tracks under the grid               15%                     8.65%                                            own check
 M7 tracks under the grid               25%                     24.48%                                           own check
-SLVT share of cells                    35%                     2.20% (1,468 of 66,674 cells)                    own check
+SLVT share of cells                    35%                     2.20% (1,469 of 66,697 cells)                    own check
 Scan shift                             16 of 16 chains         16 of 16 in 1,448 cycles                         own check
 Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-Sign-off of ``runF`` passes every check but DRC, whose 6 V1.S.3 markers are
-on the pending list; each pairs a cut of a VSS stack with a cut inside a
-scan flip-flop. The DRC deck ran on 88 of the die's 440 windows, and
-the other windows were not checked. The run record of ``runF`` gives the
-cause of each earlier miss and the fixes: clock sink buffers for registers
+Sign-off of ``runG`` passes every check (SIGNOFF PASS) with an empty
+pending list. Hold at FF passes by +0.07 ps, on the input path from
+``pkt_in_tlast``. The DRC deck ran on 88 of the die's 440 windows, and the
+other windows were not checked. The run records of ``runF`` and ``runG``
+give the cause of each earlier miss and the fixes: M2 end-caps on the
+supply stacks' V1 pairs, beside which scan flip-flops broke V1.S.3, clock sink buffers for registers
 far out on the tree's upper nets, and swaps between LVT and SLVT cells on
 the routed design, which mend the setup and hold that the post-route
 stage's second route moves without changing a wire.

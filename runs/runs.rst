@@ -13,7 +13,7 @@ script on the run's last timed database: ideal clocks for the placement runs,
 and the built tree for ``route_run1``, ``runB`` and ``runC`` (hold at FF, in
 ps, from the same session). For ``runD`` and ``runE`` they are the flow's
 own report after the tree stage's repair, also with placement parasitics;
-the same holds for ``runF``.
+the same holds for ``runF`` and ``runG``.
 Overflow is from global routing, and DRC is the detailed router's count
 after its first pass. Area is the standard-cell area from the run's report.
 
@@ -33,6 +33,7 @@ runC          final, full sign-off   +3.7     0        -8.6  0        43,824 9,6
 runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,218           3,552     63,170 chain ends, slew margins, hold margin
 runE          final, full sign-off   +2.2     0        -0.9  0        37,820 9,445           7,039     66,730 release 1.0, from a clean checkout
 runF          final, full sign-off   +6.4     0        +1.8  0        37,741 9,477           6,630     66,674 clock sink buffers, threshold-swap ECO
+runG          final, full sign-off   +6.4     0        +1.8  0        37,835 9,479           6,653     66,697 stack end-caps; SIGNOFF PASS, clean build
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -49,5 +50,7 @@ detailed router's crash) and the record of ``runA``, ``runB`` and ``runC``
 the closure record of ``runD`` (causes found in ``runC``, the fixes by
 class, the run and its sign-off), the record of ``runE`` (causes found
 in ``runD``, its fixes, and the run from a clean checkout that is release
-1.0), and the record of ``runF`` (causes found in ``runE``, clock sink
-buffers and the threshold-swap stage, and its sign-off).
+1.0), the record of ``runF`` (causes found in ``runE``, clock sink
+buffers and the threshold-swap stage, and its sign-off), and the record of
+``runG`` (the cause of the last DRC markers, end-capped stack cuts, and the
+run from a clean checkout that signs off).

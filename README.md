@@ -15,54 +15,54 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runF`: the 14 SRAMs on the south edge (dark), the M7 straps, and the
-flip-flops coloured by unit (output stage and packet FIFO in blue, header
-FIFO orange, admission green, lookup yellow, crossbar red; other logic
-grey).
+The picture (`make picture`) shows the final database of run `runG`: the
+14 SRAMs on the south edge (dark), the M7 straps, and the flip-flops
+coloured by unit (output stage and packet FIFO in blue, header FIFO orange,
+admission green, lookup yellow, crossbar red; other logic grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
-does not modify. Only SIGNOFF PASS is signed off. **The design is not signed
-off**: on run `runF` sign-off ends SIGNOFF OPEN, with 27 checks passed and
-`drc` open on its pending row (6 V1.S.3 markers beside the VSS stacks).
+does not modify. Only SIGNOFF PASS is signed off. **Run `runG` is signed
+off**: one `make signoff` from a clean clone of eea0948 built it from
+synthesis to GDS and views, and its sign-off ended SIGNOFF PASS with 28
+checks passed (lock, frozen, antenna, rebuilt, levels and record had
+nothing to judge; lock because a clean clone has no locked copy beside it)
+and an empty pending list. Every own check passed on the same database.
 
 ## Targets and results
 
-The table gives each target against run `runF` and its `signoff run
---record` (runs/signoff.csv). `runF` was built in a clean clone on an empty
-`build/` with 12 flow threads: synthesis to the first detailed route from
-the sources of 6bceed1, and from the post-route stage on with the scripts of
-79e8b03, which differ only in the post-route and final report stages
-(record of `runF`, section 3). The sign-off ran on c31bf32, whose pending
-list holds only the DRC row. The run record is `runs/route_run5.rst`. Paths
-that touch an SRAM rest on the SRAMs' typical-only timing views and are
-estimates.
+The table gives each target against run `runG` and its `signoff run
+--record` (runs/signoff.csv). `runG` was built by `make signoff
+FLOW_THREADS=12 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of
+eea0948 on an empty `build/`, in 3 h 37 min. The run record is
+`runs/route_run6.rst`. Paths that touch an SRAM rest on the SRAMs'
+typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runF, sign-off |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runG, eea0948, sign-off |
 | Header width and SRAMs | 96 to 160 columns | 96 columns, 12 field-map and 2 profile SRAMs | RTL 87ddab7 |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +6.6 ps, passes | runF, 79e8b03, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | +8.0 ps at SS, +7.2 ps at TT, +1.9 ps at FF, passes | runF, sign-off |
-| Output hold | >= 0 | +21.3 ps at FF, passes | runF, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.3 ps at SS, 24.7 ps at TT, 22.0 ps at FF, passes | runF, sign-off |
-| Clock slew at TT | <= 60 ps | 53.4 ps, passes | runF, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 283 ps worst at SS, capacitance 17.1 of 23.0 fF at FF, passes | runF, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.74% (17.2 mV), VSS 2.55% (16.1 mV), estimates | runF, sign-off |
-| Power, workload | -- | 84.8 mW (estimate) | runF, sign-off |
-| Detailed routing | no violation | 0, passes | runF, sign-off |
-| DRC | no class beyond a stock block's | 6 V1.S.3 markers beside the VSS stacks in the 88 windows drawn: **missed** | runF, sign-off |
-| LVS | clean | no short, no open, no shape missing from the GDS: passes | runF, sign-off |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +9.1 ps, passes | runG, eea0948, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +3.3 ps at SS, +5.6 ps at TT, +0.07 ps at FF, passes | runG, eea0948, sign-off |
+| Output hold | >= 0 | +21.9 ps at FF, passes | runG, eea0948, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.8 ps at SS, 25.4 ps at TT, 22.5 ps at FF, passes | runG, eea0948, sign-off |
+| Clock slew at TT | <= 60 ps | 52.2 ps, passes | runG, eea0948, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 281 ps worst at SS, capacitance 17.4 of 23.0 fF at FF, passes | runG, eea0948, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.74% (17.2 mV), VSS 2.55% (16.0 mV), estimates, passes | runG, eea0948, sign-off |
+| Power, workload | -- | 84.8 mW (estimate) | runG, eea0948, sign-off |
+| Detailed routing | no violation | 0, passes | runG, eea0948, sign-off |
+| DRC | no class beyond a stock block's | 0 in the 88 windows drawn, passes | runG, eea0948, sign-off |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runG, eea0948, sign-off |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | bench, 87ddab7 |
 | Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | bench, 87ddab7 |
-| Cells | about 50,000 | 66,674 standard cells, 6,630 of them hold buffers and delay cells | runF |
-| Starting utilization | 46% | 46.1% of the frozen core | runF floorplan |
-| SLVT share of cells | <= 35% | 2.20% (`make check-slvt`) | runF |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runF |
-| M6 tracks lost to the grid | <= 15% | 8.65% | runF |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runF |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runF |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off on runF's sources |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off on runF's sources |
+| Cells | about 50,000 | 66,697 standard cells, 6,653 of them hold buffers and delay cells | runG, eea0948 |
+| Starting utilization | 46% | 46.1% of the frozen core | runG floorplan |
+| SLVT share of cells | <= 35% | 2.20% (`make check-slvt`) | runG, eea0948 |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runG, eea0948 |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runG, eea0948 |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runG, eea0948 |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runG, eea0948 |
+| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off of runG |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off of runG |
 
 ## Status
 
@@ -70,21 +70,21 @@ Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
 scan chains ordered by clock branch, and on the routed design detailed
-routing, LVS, setup and hold at every corner, output hold, port skew, clock
-and data slew, IR drop, and the hand-off views with a check for each.
+routing, DRC, LVS, setup and hold at every corner, output hold, port skew,
+clock and data slew, IR drop, and the hand-off views with a check for each.
+The pending list (`signoff/pending`) is empty.
 
-Open, with its cause in the run record of `runF`:
-
-- DRC: 6 V1.S.3 markers beside the VSS stacks (16 on `runE`; the wider
-  router keep-out of `runF` removed ten). Each of the six pairs a cut of a
-  stack's via array with a cut drawn inside a scan flip-flop
-  (`SDFHx1_ASAP7_75t_L`), which the router's keep-out cannot move; the fix
-  lies in placement or in the stacks and has not been made.
+Margins to know: hold at FF passes by +0.07 ps, on the input path
+`pkt_in_tlast` to `u_packet_fifo.g_input[7].g_last.group_last`, and setup
+at SS by +9.1 ps. The DRC deck ran on 88 of the die's 440 windows, as
+sign-off draws them; the other windows of `runG` were not checked.
 
 The post-route stage buffers registers whose clock pins read over 50 ps
 after the first route and then routes the block afresh. The misses that
 the second route leaves are mended ahead of the final database by swaps
 between LVT and SLVT cells, which change no wire (`flow/final_eco.tcl`).
+The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
+flip-flops may stand under them (record of `runG`, sections 1 and 2).
 
 ## Hand-off
 
@@ -94,9 +94,9 @@ obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
 and `make views-check-demo` shows each check failing on a damaged copy. On
-`runF` every view check passes. The integration notes (doc/integration.rst)
-give the outline, pins, supplies, clocks, budgets, scan chains and views for
-the chip.
+`runG` every view check passes (SPEF 67,931 nets). The integration notes
+(doc/integration.rst) give the outline, pins, supplies, clocks, budgets,
+scan chains and views for the chip.
 
 ## Release 1.0
 
