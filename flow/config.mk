@@ -109,6 +109,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export RUSE_ISH_SDC           = $(SDC_FILE)
+# Clock pins over this slew (ps, slow corner, placement estimate) get a leaf
+# buffer of their own in the tree stage (flow/cts_finish.tcl)
+export CTS_SINK_SLEW_PS       = 40
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -139,10 +142,17 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS          = 1
 
 # The routed and extracted design is repaired once more for slew, setup and
-# hold ahead of the filler cells (ROUTE_ECO=0 leaves that out). The V1
+# hold ahead of the filler cells, as an ECO on the first route's wires
+# (ROUTE_ECO=0 leaves that out). The V1
 # keep-outs of the router are removed there in either case.
 ROUTE_ECO ?= 1
 export ROUTE_ECO
+# Delay cells go in front of endpoints under this hold slack (ps, routed
+# parasitics, slow and fast corners), and only the changed nets are routed
+# again. A route that stops on an untouched pin without access point is run
+# again with that pin's net unrouted, up to the given number of attempts.
+export ROUTE_ECO_HOLD_MARGIN_PS = 5.0
+export ROUTE_ECO_MAX_ATTEMPTS   = 12
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # The misses that the second route leaves are mended by threshold swaps,
@@ -162,8 +172,8 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/place_wire_rc.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_clock_slew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl $(FLOW_DIR)/route_eco_extract.tcl $(FLOW_DIR)/port_registers.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -11,6 +11,24 @@ source [file join [file dirname [info script]] cts_finish_sram.tcl]
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # ------------------------------------------------------------------------------
+# Clock slew met in the tree
+# ------------------------------------------------------------------------------
+
+# Registers far out on the tree's upper nets get a leaf buffer of their own
+# here, before the port registers' spread is balanced and hold is repaired,
+# so that a buffer added after routing does not move a port register's
+# latency. On runG the stage after the first route still added 18 such
+# buffers for 112 registers at 50 ps (slow corner, routed). The placement
+# estimate of a clock wire is shorter than its route, so the limit here is
+# CTS_SINK_SLEW_PS at the slow corner on that estimate.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] route_clock_slew.tcl]
+set tree_sink_buffers [clock_sink_buffer [ord::get_db_block] $::env(CTS_SINK_SLEW_PS) tree_sink_buffer]
+utl::info FLW 995 "Tree stage: [llength $tree_sink_buffers] leaf buffers for registers over $::env(CTS_SINK_SLEW_PS) ps of clock slew."
+global_connect
+
+# ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
 

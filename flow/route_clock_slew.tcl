@@ -19,8 +19,23 @@
 # limit_ps is read at the slow corner. Where the wire makes the slew, TT
 # reads little below it: on runE's final database word[248] read 84.6 ps at
 # the slow corner and 73.6 ps at TT.
-# Returns the names of the buffers added.
-proc clock_sink_buffer { block limit_ps } {
+# The tree stage runs it first, on the placement estimate, so that clock
+# slew is met in the tree and the port registers' latency is set before their
+# spread is balanced and hold is repaired. After routing it runs again for
+# what the routed wires add. A buffer added there for port registers is fed
+# from the net above the leaf's driver, beside that driver, where the driver
+# is a buffer: the registers then keep a driver and a short wire, in place of
+# a driver, a long wire and one more buffer, and their latency stays about
+# where the tree stage balanced it. On a second build of eea0948, a leaf
+# buffer added after the first route put 36 ps on lane group 7's input
+# registers, and their input hold then missed at FF.
+#
+# prefix names the buffers, and port_instances is a dict of the port
+# registers' instance names (empty: no register is fed from above).
+# Returns the names of the buffers added; ::clock_sink_changed_nets collects
+# the names of the nets that the buffers changed.
+set ::clock_sink_changed_nets {}
+proc clock_sink_buffer { block limit_ps prefix {port_instances {}} } {
   set buffer_cell BUFx4_ASAP7_75t_L
   set by_net [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -50,16 +65,47 @@ proc clock_sink_buffer { block limit_ps } {
     set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
     set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
     incr index
-    set name clock_sink_buffer_$index
+    set name ${prefix}_$index
+    set port_count 0
+    foreach pin $pins {
+      if { [dict exists $port_instances [get_full_name [$pin instance]]] } {
+        incr port_count
+      }
+    }
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net
-    set net [$block findNet ${name}_net]
-    if { $net ne "NULL" } {
-      $net setSigType CLOCK
+    # insert_buffer may append a number to the names that it is given, so the
+    # new net and buffer are found from a load pin
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set buffer [$iterm getInst]
+      }
     }
-    utl::info FLW 993 [format "Clock net %s: %d registers at up to %.1f ps get %s." \
-                         $net_name $count $worst $name]
+    if { $buffer eq "" || [[$buffer getMaster] getName] ne $buffer_cell } {
+      utl::error FLW 994 "No $buffer_cell drives [get_full_name [lindex $pins 0]] after insert_buffer."
+    }
+    set name [$buffer getName]
+    $net setSigType CLOCK
+    set fed "from $net_name"
+    if { $port_count > 0 } {
+      set leaf_driver ""
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set leaf_driver [$iterm getInst]
+        }
+      }
+      if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
+        set upper [[$leaf_driver findITerm A] getNet]
+        [$buffer findITerm A] connect $upper
+        set fed "from [$upper getName], beside [$leaf_driver getName]"
+      }
+    }
+    utl::info FLW 993 [format "Clock net %s: %d registers (%d port registers) at up to %.1f ps get %s, fed %s." \
+                         $net_name $count $port_count $worst $name $fed]
     lappend added $name
+    lappend ::clock_sink_changed_nets $net_name [$net getName] [[[$buffer findITerm A] getNet] getName]
   }
   return $added
 }

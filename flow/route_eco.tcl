@@ -4,27 +4,36 @@
 # ==============================================================================
 
 set block [ord::get_db_block]
-set flow_dir [file dirname [file normalize [info script]]]
+set ::flow_dir [file dirname [file normalize [info script]]]
+set flow_dir $::flow_dir
 source [file join $flow_dir route_stack_keepout.tcl]
 
 # ------------------------------------------------------------------------------
 # Routed parasitics
 # ------------------------------------------------------------------------------
 
-# One extraction serves both corners, since ASAP7 has one set of rules. The
-# SPEF is read for each corner by name, because one read left the fast
-# corner's hold a few ps off.
+# One extraction serves both corners, since ASAP7 has one set of rules. It
+# runs in a second process (route_eco_extract.tcl), since it would drop the
+# router's patch shapes from the wires that this stage keeps. The SPEF is
+# read for each corner by name, because one read left the fast corner's hold
+# a few ps off.
 proc extract_routed { block } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+  set log $::env(LOG_DIR)/5_3_route_eco_extract.log
+  file delete $spef
+  set ::env(ROUTE_ECO_SPEF) $spef
+  set script [file join $::flow_dir route_eco_extract.tcl]
+  if { [catch { exec [info nameofexecutable] -no_init -threads $::env(NUM_CORES) \
+                  -exit $script >& $log } message] } {
+    utl::error FLW 997 "The extraction session failed ($log): $message"
+  }
+  if { ![file exists $spef] } {
+    utl::error FLW 998 "The extraction session wrote no SPEF ($log)."
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-
 extract_routed $block
 set_propagated_clock [all_clocks]
 report_worst_slack -max
@@ -73,17 +82,26 @@ foreach inst [$block getInsts] {
 
 # Sign-off holds clock pins to 60 ps at TT. A wire-made slew reads about as
 # high at TT as at the slow corner, so the limit here is 50 ps at the slow
-# corner, which leaves 10 ps for the second route. On runE's first route,
-# 41 pins read over 62 ps there. The new nets get the placement estimate
-# until they are routed.
+# corner. The tree stage has buffered the registers over 40 ps on the
+# placement estimate; what the routed wires add is buffered here. Port
+# registers behind such a buffer are fed from the net above their leaf's
+# driver, so that their latency stays where the tree stage set it
+# (route_clock_slew.tcl). The new nets get the placement estimate until
+# they are routed.
 source [file join $flow_dir route_clock_slew.tcl]
-set clock_buffers [clock_sink_buffer $block 50.0]
+source [file join $flow_dir port_registers.tcl]
+set port_instances [port_register_list]
+set clock_buffers [clock_sink_buffer $block 50.0 clock_sink_buffer $port_instances]
 utl::info FLW 992 "Clock sink buffers added: [llength $clock_buffers]."
 if { [llength $clock_buffers] > 0 } {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
   }
+}
+set changed_nets [dict create]
+foreach net_name $::clock_sink_changed_nets {
+  dict set changed_nets $net_name 1
 }
 
 # ------------------------------------------------------------------------------
@@ -120,13 +138,13 @@ foreach corner {slow fast} {
 set hold_cell HB1xp67_ASAP7_75t_L
 set hold_master [[ord::get_db] findMaster $hold_cell]
 unset_dont_use [get_lib_cells */$hold_cell]
-# The block is routed afresh after the repair. On runD, with a margin of
-# 3 ps, that route left an input port path at -4.0 ps (SS) and -7.4 ps (FF)
-# at sign-off, so the margin covers such a move.
-set hold_margin_ps 12.0
+# Only the nets that the repairs change are routed again, so the routed
+# parasitics hold for every other net. The margin covers the new cells' own
+# short nets, which are timed on the placement estimate until they are
+# routed, and the threshold swaps of the final stage take what is left.
+set hold_margin_ps $::env(ROUTE_ECO_HOLD_MARGIN_PS)
 set setup_reserve_ps 40.0
 
-set changed_nets [dict create]
 set added 0
 set skipped {}
 for { set round 1 } { $round <= 4 } { incr round } {
@@ -168,7 +186,6 @@ for { set round 1 } { $round <= 4 } { incr round } {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_$added -net_name eco_hold_net_$added
       dict set changed_nets [$old_net getName] 1
-      dict set changed_nets eco_hold_net_$added 1
       incr inserted
       continue
     }
@@ -226,12 +243,8 @@ if { [llength $changed_cells] > 0 } {
   global_connect
 
   # The old nets lost a pin and the new ones have none yet. Nets on cells
-  # that repair_design added, resized or moved are routed again too. The
-  # router cannot take a partly routed block: on runC's routed database,
-  # with the wires of 1,473 changed nets removed, its first pass counted
-  # over a million violations, because it routes every net from its guides
-  # again on top of the wires already there. So every signal wire is
-  # removed, the guides are kept, and the block is routed afresh.
+  # that repair_design added or resized, and on the legalized cells, are
+  # routed again too. Every other wire stays as the first route left it.
   foreach name $changed_cells {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -240,16 +253,21 @@ if { [llength $changed_cells] > 0 } {
       }
     }
   }
-  utl::info FLW 985 "Nets changed by the repairs: [dict size $changed_nets]."
-  global_route -end_incremental
   set unrouted 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  dict for {net_name flag} $changed_nets {
+    # A net that a repair removed has no wire left to remove
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      utl::warn FLW 924 "Changed net $net_name is no longer in the database."
+      continue
+    }
+    if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr unrouted
     }
   }
-  utl::info FLW 989 "Wires removed from $unrouted nets for a fresh detailed route."
+  utl::info FLW 985 "Nets changed by the repairs: [dict size $changed_nets], wires removed from $unrouted of them."
+  global_route -end_incremental
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
   if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
@@ -258,7 +276,38 @@ if { [llength $changed_cells] > 0 } {
   stack_keepout_remove
   source [file join $flow_dir route_detail_setup.tcl]
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
-  detailed_route {*}$route_args
+
+  # The router, in a session of its own, can stop on a pin that no edit
+  # touched (DRT-1231, no access point; seen on SE pins in runE's trial).
+  # The wires of that pin's net are then removed too, so that the router
+  # routes it again with the changed nets, and the route is run again.
+  set extra_nets [dict create]
+  for { set attempt 1 } { 1 } { incr attempt } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { [llength $stuck] == 0 || $attempt >= $::env(ROUTE_ECO_MAX_ATTEMPTS) } {
+      utl::error FLW 925 "The incremental route stopped (attempt $attempt): $message"
+    }
+    foreach {match pin_name} $stuck {
+      set slash [string last / $pin_name]
+      set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if { $inst eq "NULL" } {
+        utl::error FLW 926 "No instance for the pin $pin_name that stopped the route."
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set extra_nets [$net getName] 1
+      utl::warn FLW 927 "Route attempt $attempt stopped on $pin_name: the wires of [$net getName] are removed too."
+    }
+  }
+  utl::info FLW 928 "Incremental route done in $attempt attempts; [dict size $extra_nets] untouched nets were routed again for pin access."
   if { [repair_antennas] } {
     detailed_route {*}$route_args
   }
@@ -275,7 +324,6 @@ if { [llength $changed_cells] > 0 } {
 utl::info FLW 983 "Added $added delay cells, left [dict size $skipped] hold misses."
 utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
 
-# No extraction follows the last route here. extract_parasitics drops the
-# router's patch shapes from the wires, and on runD the final DEF, and so
-# the GDS, came out without any of them. The final report extracts after
-# the database and the DEF have been written.
+# No extraction follows the last route here, for the patch shapes' sake
+# (route_eco_extract.tcl). The final report extracts after the database and
+# the DEF have been written.
