@@ -14,17 +14,22 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # Clock slew met in the tree
 # ------------------------------------------------------------------------------
 
-# Registers far out on the tree's upper nets get a leaf buffer of their own
-# here, before the port registers' spread is balanced and hold is repaired,
-# so that a buffer added after routing does not move a port register's
-# latency. On runG the stage after the first route still added 18 such
-# buffers for 112 registers at 50 ps (slow corner, routed). The placement
-# estimate of a clock wire is shorter than its route, so the limit here is
-# CTS_SINK_SLEW_PS at the slow corner on that estimate.
+# Port registers far out on the tree's nets get a leaf buffer of their own
+# here, fed beside their leaf's driver (route_clock_slew.tcl), before their
+# spread is balanced and hold is repaired, so that no buffer added after
+# routing moves a port register's latency. In a trial on a 12-thread placement
+# of these sources (equal to runG's: the tree stage without these buffers gave
+# runG's 2,814 hold buffers, +6.38 ps setup and +1.80 ps hold),
+# these were 16 nets; 32 input registers of the packet FIFO's lane group 7
+# read 80 to 83 ps of clock slew on their leaves. The placement estimate of
+# a clock wire is shorter than its route, so the limit here is
+# CTS_SINK_SLEW_PS at the slow corner on that estimate; after routing the
+# limit is 50 ps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] route_clock_slew.tcl]
-set tree_sink_buffers [clock_sink_buffer [ord::get_db_block] $::env(CTS_SINK_SLEW_PS) tree_sink_buffer]
+set tree_sink_buffers [clock_sink_buffer [ord::get_db_block] $::env(CTS_SINK_SLEW_PS) tree_sink_buffer \
+                         $::port_register_instances 1]
 utl::info FLW 995 "Tree stage: [llength $tree_sink_buffers] leaf buffers for registers over $::env(CTS_SINK_SLEW_PS) ps of clock slew."
 global_connect
 

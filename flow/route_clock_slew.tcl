@@ -20,22 +20,32 @@
 # reads little below it: on runE's final database word[248] read 84.6 ps at
 # the slow corner and 73.6 ps at TT.
 # The tree stage runs it first, on the placement estimate, so that clock
-# slew is met in the tree and the port registers' latency is set before their
-# spread is balanced and hold is repaired. After routing it runs again for
-# what the routed wires add. A buffer added there for port registers is fed
-# from the net above the leaf's driver, beside that driver, where the driver
-# is a buffer: the registers then keep a driver and a short wire, in place of
-# a driver, a long wire and one more buffer, and their latency stays about
-# where the tree stage balanced it. On a second build of eea0948, a leaf
-# buffer added after the first route put 36 ps on lane group 7's input
-# registers, and their input hold then missed at FF.
+# slew is met in the tree and the registers' latency is set before the port
+# registers' spread is balanced and hold is repaired. After routing it runs
+# again for what the routed wires add.
 #
-# prefix names the buffers, and port_instances is a dict of the port
-# registers' instance names (empty: no register is fed from above).
+# A buffer in series behind the leaf's driver adds its own delay to the
+# registers that it takes. Where port registers are among them, the buffer
+# is fed from the net above the leaf's driver, beside that driver, if the
+# driver is a buffer: the registers then have a driver and a short wire in
+# place of a driver and a long wire, and their latency stays about where it
+# was. In a trial of the tree stage with every buffer in series, lane group
+# 7 of the output stage held registers from -12 to +70 ps of the mean behind
+# one clock gate, and balancing the gate left its early registers at
+# -58.8 ps (slow corner), beyond the 47.15 ps window; on a second build of
+# eea0948, a leaf buffer added in series after the first route put 36 ps on
+# the packet FIFO's lane group 7 input registers, and their input hold then
+# missed at FF. With every buffer of the tree stage fed from above, the
+# added branches slowed the upper nets, and ungated port registers reached
+# +45.5 ps. So the tree stage buffers only the nets that hold port
+# registers (port_nets_only 1), all fed from above, and the stage after
+# routing buffers every net (port_nets_only 0), feeding from above those
+# that hold port registers. port_instances is a dict of the port registers'
+# instance names.
 # Returns the names of the buffers added; ::clock_sink_changed_nets collects
 # the names of the nets that the buffers changed.
 set ::clock_sink_changed_nets {}
-proc clock_sink_buffer { block limit_ps prefix {port_instances {}} } {
+proc clock_sink_buffer { block limit_ps prefix port_instances port_nets_only } {
   set buffer_cell BUFx4_ASAP7_75t_L
   set by_net [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -71,6 +81,9 @@ proc clock_sink_buffer { block limit_ps prefix {port_instances {}} } {
       if { [dict exists $port_instances [get_full_name [$pin instance]]] } {
         incr port_count
       }
+    }
+    if { $port_nets_only && $port_count == 0 } {
+      continue
     }
     insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net

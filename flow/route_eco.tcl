@@ -91,7 +91,7 @@ foreach inst [$block getInsts] {
 source [file join $flow_dir route_clock_slew.tcl]
 source [file join $flow_dir port_registers.tcl]
 set port_instances [port_register_list]
-set clock_buffers [clock_sink_buffer $block 50.0 clock_sink_buffer $port_instances]
+set clock_buffers [clock_sink_buffer $block 50.0 clock_sink_buffer $port_instances 0]
 utl::info FLW 992 "Clock sink buffers added: [llength $clock_buffers]."
 if { [llength $clock_buffers] > 0 } {
   estimate_parasitics -placement
