@@ -253,6 +253,27 @@ if { [llength $changed_cells] > 0 } {
       }
     }
   }
+  # The router, in a session of its own, stops on SE pins of nets that no
+  # edit touched (DRT-1231, no access point) once a repair nearby makes it
+  # rip such a net up: twice in runE's trial, and twice in the first build
+  # of this stage, each attempt costing a quarter of an hour. A net whose
+  # wires were removed routed cleanly in the next attempt. So every net that
+  # reaches an SE pin, the scan enable tree, is routed again with the
+  # changed nets.
+  set enable_nets 0
+  foreach inst [$block getInsts] {
+    set enable_pin [$inst findITerm SE]
+    if { $enable_pin eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [$enable_pin getNet]
+    if { $net ne "NULL" && ![dict exists $changed_nets [$net getName]] } {
+      dict set changed_nets [$net getName] 1
+      incr enable_nets
+    }
+  }
+  utl::info FLW 929 "Scan enable nets routed again with the changed nets: $enable_nets."
+
   set unrouted 0
   dict for {net_name flag} $changed_nets {
     # A net that a repair removed has no wire left to remove
@@ -277,10 +298,8 @@ if { [llength $changed_cells] > 0 } {
   source [file join $flow_dir route_detail_setup.tcl]
   orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
 
-  # The router, in a session of its own, can stop on a pin that no edit
-  # touched (DRT-1231, no access point; seen on SE pins in runE's trial).
-  # The wires of that pin's net are then removed too, so that the router
-  # routes it again with the changed nets, and the route is run again.
+  # Should the router still stop on a pin without access point, the wires
+  # of that pin's net are removed too and the route is run again.
   set extra_nets [dict create]
   for { set attempt 1 } { 1 } { incr attempt } {
     utl::teeStringBegin
