@@ -34,6 +34,8 @@ runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,2
 runE          final, full sign-off   +2.2     0        -0.9  0        37,820 9,445           7,039     66,730 release 1.0, from a clean checkout
 runF          final, full sign-off   +6.4     0        +1.8  0        37,741 9,477           6,630     66,674 clock sink buffers, threshold-swap ECO
 runG          final, full sign-off   +6.4     0        +1.8  0        37,835 9,479           6,653     66,697 stack end-caps; SIGNOFF PASS, clean build
+runH          final, no sign-off     +3.3     0        +1.9  0        37,832 --              3,709     --     port leaf buffers, ECO route (711 left)
+runI          post-route route       +3.3     0        +1.9  0        37,832 --              --        --     8 threads, equal to runH; stopped
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -51,6 +53,8 @@ the closure record of ``runD`` (causes found in ``runC``, the fixes by
 class, the run and its sign-off), the record of ``runE`` (causes found
 in ``runD``, its fixes, and the run from a clean checkout that is release
 1.0), the record of ``runF`` (causes found in ``runE``, clock sink
-buffers and the threshold-swap stage, and its sign-off), and the record of
+buffers and the threshold-swap stage, and its sign-off), the record of
 ``runG`` (the cause of the last DRC markers, end-capped stack cuts, and the
-run from a clean checkout that signs off).
+run from a clean checkout that signs off), and the record of ``runH`` and
+``runI`` (leaf buffers for port registers in the tree stage, the post-route
+repair as an ECO, and the incremental route that did not converge).

@@ -28,10 +28,23 @@ checks passed (lock, frozen, antenna, rebuilt, levels and record had
 nothing to judge; lock because a clean clone has no locked copy beside it)
 and an empty pending list. Every own check passed on the same database.
 
+**The flow at this commit is not signed off.** A second clean build of
+eea0948's flow inputs, at 12 threads on another machine of the same
+installation, did not reproduce `runG`'s pass: its sign-off ended SIGNOFF
+FAIL on `slack`, with hold at FF at -3.27 ps on lane group 7 of the packet
+FIFO's input registers. The tree stage and the post-route stage were
+changed for that (see Status). Two clean builds of the changed flow,
+`runH` (12 threads) and `runI` (8 threads), did not reach a passing
+sign-off: the post-route stage's incremental route left 711 router
+violations in `runH`, and `runI` was stopped in the same stage with equal
+figures. Release 1.1 has not been made (record of `runH`,
+`runs/route_run7.rst`).
+
 ## Targets and results
 
-The table gives each target against run `runG` and its `signoff run
---record` (runs/signoff.csv). `runG` was built by `make signoff
+The table gives each target against run `runG`, the last signed-off run,
+built from eea0948's flow, and its `signoff run --record`
+(runs/signoff.csv). `runG` was built by `make signoff
 FLOW_THREADS=12 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of
 eea0948 on an empty `build/`, in 3 h 37 min. The run record is
 `runs/route_run6.rst`. Paths that touch an SRAM rest on the SRAMs'
@@ -69,20 +82,33 @@ typical-only timing views and are estimates.
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, and on the routed design detailed
-routing, DRC, LVS, setup and hold at every corner, output hold, port skew,
-clock and data slew, IR drop, and the hand-off views with a check for each.
-The pending list (`signoff/pending`) is empty.
+scan chains ordered by clock branch, and, on `runG`'s routed design
+(eea0948's flow), detailed routing, DRC, LVS, setup and hold at every
+corner, output hold, port skew, clock and data slew, IR drop, and the
+hand-off views with a check for each.
 
-Margins to know: hold at FF passes by +0.07 ps, on the input path
+Open at this commit: routing after the post-route stage's incremental
+route, the one row of the pending list (`signoff/pending`), and the
+sign-off of a clean build of this flow, which has not been obtained.
+
+Margins of `runG` to know: hold at FF passes by +0.07 ps, on the input path
 `pkt_in_tlast` to `u_packet_fifo.g_input[7].g_last.group_last`, and setup
 at SS by +9.1 ps. The DRC deck ran on 88 of the die's 440 windows, as
 sign-off draws them; the other windows of `runG` were not checked.
 
-The post-route stage buffers registers whose clock pins read over 50 ps
-after the first route and then routes the block afresh. The misses that
-the second route leaves are mended ahead of the final database by swaps
-between LVT and SLVT cells, which change no wire (`flow/final_eco.tcl`).
+Since eea0948 the tree stage gives port registers on slow clock leaves a
+buffer of their own, fed beside the leaf's driver, before it balances
+them and repairs hold, and the post-route stage repairs hold on the first
+route's parasitics as an ECO: delay cells under 5 ps of hold, and an
+incremental route of the changed nets and the scan enable nets, with no
+second route of the whole block (`flow/cts_finish.tcl`,
+`flow/route_eco.tcl`). That route did not converge in `runH` (711
+violations, mostly M1 and M2 spacing between the gated clock trees' first
+nets and the rails), which stands open in `signoff/pending`. After its
+final stage's swaps, `runH` read +7.38 ps of setup and -6.36 ps of hold,
+on two scan inputs of the header FIFO (the flow's own figures, both
+corners). The misses that remain are mended ahead of the final database by swaps between LVT and
+SLVT cells, which change no wire (`flow/final_eco.tcl`).
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
 
@@ -97,6 +123,18 @@ and `make views-check-demo` shows each check failing on a damaged copy. On
 `runG` every view check passes (SPEF 67,931 nets). The integration notes
 (doc/integration.rst) give the outline, pins, supplies, clocks, budgets,
 scan chains and views for the chip.
+
+## Release 1.1
+
+Release 1.1 has not been made. It was to be a commit whose flow passes
+sign-off, with at least +1 ps of setup and hold at every corner, in two
+clean builds at different thread counts, and `signoff run --release` on
+the 12-thread build. `runG`'s pass (eea0948) was not reproduced by a second
+build of the same flow inputs, so the flow was changed (Status), and the
+two builds of the changed flow, `runH` and `runI`, did not get past the
+post-route stage's route (record of `runH`, `runs/route_run7.rst`).
+`signoff run --release` was run on `runH`'s database from the working
+checkout, with the lock beside it; its verdict is in that record.
 
 ## Release 1.0
 
