@@ -14,9 +14,11 @@ not reproduce it: sign-off ended SIGNOFF FAIL on ``slack``, with hold at FF
 at -3.27 ps on six endpoints of the packet FIFO's lane group 7 input
 registers. This record gives the cause, the fixes in the tree stage and the
 post-route stage, the trials of the tree stage, and two clean builds of
-the new flow, ``runH`` at 12 threads and ``runI`` at 8. Neither reached
-sign-off: the post-route stage's incremental route ended with 711 router
-violations (section 5), so release 1.1 was not made.
+the new flow, ``runH`` at 12 threads and ``runI`` at 8. ``runH``'s
+``signoff run --release`` ended SIGNOFF FAIL on ``slack`` alone, with two
+hold misses of at most 6.4 ps on scan inputs of the header FIFO (section
+6), and ``runI`` was stopped in the post-route stage, so release 1.1 was
+not made.
 
 1. Cause
 ========
@@ -203,19 +205,72 @@ nets, for example::
 
 Most of those clock nets were not among the changed nets (one
 ``clknet_0`` net took a post-route clock buffer), and the first route had
-left no
-violation on them. Why the router, in a session of its own on the routed
-database, finds these markers and then leaves them was not found. The
-stage ends with the design routed and its check passing, so ``runH`` went
-on to fill and the final stage, but its routing cannot sign off.
+left no violation on them. Why the router, in a session of its own on the
+routed database, finds these markers and then leaves them was not found.
+The stage ends with the design routed and its check passing, so ``runH``
+went on to fill, the final stage and its views. Sign-off's own routing,
+DRC and LVS checks passed on the result (section 6); its routing check
+notes that it holds nets with a non-default rule to the LEF's spacing,
+not to that rule's, and the clock trees' first nets carry such a rule.
 
-6. Not run or not checked
+6. Sign-off of runH
+===================
+
+``signoff run signoff/ruse_ish.toml --release -j 12 --out
+build/signoff/release`` ran from the working checkout on ``runH``'s
+database (``build/`` linked to it), with the locked copy beside the
+checkout, and ended in 19 minutes:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    FAIL  slack        38 of 42 items passed, 258 s
+            fail hold/func/TT: -0.002314 ns (at least 0), u_header_fifo.g_entry[3].word[25]$_DFF_P_/QN to u_header_fifo.g_entry[3].word[27]$_DFF_P_/SI; 2 of 23060 endpoints miss, by 0.002892 ns in all
+            fail hold/func/FF: -0.006363 ns (at least 0), u_header_fifo.g_entry[3].word[25]$_DFF_P_/QN to u_header_fifo.g_entry[3].word[27]$_DFF_P_/SI; 2 of 23060 endpoints miss, by 0.01171 ns in all
+    PASS  lvs          7 of 7 items passed, 271 s
+    PASS  routing      7 of 7 items passed, 535 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  drc          3 of 3 items passed, 674 s
+    SIGNOFF FAIL ruse_ish (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels
+
+The shift mode fails on the same two endpoints by the same figures. Every
+other check passed, clock slew, port skew, electrical, IR, DRC (88
+windows) and LVS among them, and the lock check compared the locked bench,
+model and limits and passed. The two misses are shift paths inside entry 3
+of the header FIFO. By sign-off's FF report, the capture register
+``word[27]`` hangs behind ``clock_sink_buffer_219490``, a BUFx4 that the
+post-route stage added in series on that entry's leaf for seven registers
+(31.7 ps), while its chain neighbour ``word[25]`` sits on the leaf above, so
+the clock arrives 54 ps later at the capture register (0.2689 against
+0.2147 ns). The post-route repair left no miss on its own parasitics, and
+the final stage read the same -6.36 ps after its swaps (flow's figure,
+equal to sign-off's to the hundredth), so the delay cells that the repair
+put there fell short after the route; which delay moved was not traced.
+These two misses stand in ``signoff/pending``.
+
+The table sets ``runH``'s sign-off figures beside ``runG``'s.
+
+========================== ================================ ================================
+Figure                     runG (eea0948)                   runH (8866a26), --release
+========================== ================================ ================================
+Setup at SS                +9.1 ps                          +7.4 ps
+Hold at SS, TT, FF         +3.3, +5.6, +0.07 ps             +6.3, -2.3, -6.4 ps (2 endpoints)
+Port skew, SS, TT, FF      35.8, 25.4, 22.5 ps              35.0, 25.1, 23.7 ps
+Clock slew at TT           52.2 ps                          42.1 ps
+IR drop, VDD and VSS       2.74%, 2.55%                     2.67%, 2.56%
+Power, workload            84.8 mW                          84.8 mW
+Standard-cell area         9,478.7 um2                      9,302.9 um2
+Hold buffers, delay cells  6,653                            3,709 (flow's count)
+Verdict                    SIGNOFF PASS, 28 passed          SIGNOFF FAIL, 29 passed, slack
+========================== ================================ ================================
+
+7. Not run or not checked
 =========================
 
-* No build of the new flow reached ``signoff run``. ``runH`` was left to
-  finish its flow, but no sign-off was run on it, so its setup, hold, port
-  skew, clock slew, DRC and LVS are not known. ``signoff run --release``
-  was not run, and no release was made.
+* ``runH``'s sign-off failed on two hold endpoints (section 6). No fix of
+  them was tried. ``runs/signoff.csv`` was not written from that run and
+  still holds ``runG``'s record. The own checks (scan shift, four-state,
+  reset tree, layout checks, view checks) were not run on ``runH``.
 * The second build, ``runI``, was stopped at 22:47 in its post-route
   route, with figures equal to ``runH``'s up to there.
 * The two builds did not rest on one commit from start to end: both ran

@@ -34,7 +34,7 @@ runD          final, full sign-off   +0.7     0        +2.3  0        37,547 9,2
 runE          final, full sign-off   +2.2     0        -0.9  0        37,820 9,445           7,039     66,730 release 1.0, from a clean checkout
 runF          final, full sign-off   +6.4     0        +1.8  0        37,741 9,477           6,630     66,674 clock sink buffers, threshold-swap ECO
 runG          final, full sign-off   +6.4     0        +1.8  0        37,835 9,479           6,653     66,697 stack end-caps; SIGNOFF PASS, clean build
-runH          final, no sign-off     +3.3     0        +1.9  0        37,832 --              3,709     --     port leaf buffers, ECO route (711 left)
+runH          final, full sign-off   +3.3     0        +1.9  0        37,832 9,303           3,709     --     port leaf buffers, ECO route; FAIL, 2 holds
 runI          post-route route       +3.3     0        +1.9  0        37,832 --              --        --     8 threads, equal to runH; stopped
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 

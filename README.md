@@ -33,12 +33,13 @@ eea0948's flow inputs, at 12 threads on another machine of the same
 installation, did not reproduce `runG`'s pass: its sign-off ended SIGNOFF
 FAIL on `slack`, with hold at FF at -3.27 ps on lane group 7 of the packet
 FIFO's input registers. The tree stage and the post-route stage were
-changed for that (see Status). Two clean builds of the changed flow,
-`runH` (12 threads) and `runI` (8 threads), did not reach a passing
-sign-off: the post-route stage's incremental route left 711 router
-violations in `runH`, and `runI` was stopped in the same stage with equal
-figures. Release 1.1 has not been made (record of `runH`,
-`runs/route_run7.rst`).
+changed for that (see Status). Of two clean builds of the changed flow,
+`runH` (12 threads) ended `signoff run --release` with SIGNOFF FAIL: 29
+checks passed, the lock check among them, and `slack` failed on two hold
+endpoints, -6.4 ps at FF and -2.3 ps at TT, scan inputs of the header FIFO
+behind a clock buffer added after routing. `runI` (8 threads) was stopped
+in the post-route stage with figures equal to `runH`'s. Release 1.1 has not
+been made (record of `runH`, `runs/route_run7.rst`).
 
 ## Targets and results
 
@@ -87,9 +88,9 @@ scan chains ordered by clock branch, and, on `runG`'s routed design
 corner, output hold, port skew, clock and data slew, IR drop, and the
 hand-off views with a check for each.
 
-Open at this commit: routing after the post-route stage's incremental
-route, the one row of the pending list (`signoff/pending`), and the
-sign-off of a clean build of this flow, which has not been obtained.
+Open at this commit: hold on two scan inputs of the header FIFO in
+`runH`, the one row of the pending list (`signoff/pending`), and so a
+passing sign-off of a clean build of this flow.
 
 Margins of `runG` to know: hold at FF passes by +0.07 ps, on the input path
 `pkt_in_tlast` to `u_packet_fifo.g_input[7].g_last.group_last`, and setup
@@ -102,12 +103,13 @@ them and repairs hold, and the post-route stage repairs hold on the first
 route's parasitics as an ECO: delay cells under 5 ps of hold, and an
 incremental route of the changed nets and the scan enable nets, with no
 second route of the whole block (`flow/cts_finish.tcl`,
-`flow/route_eco.tcl`). That route did not converge in `runH` (711
-violations, mostly M1 and M2 spacing between the gated clock trees' first
-nets and the rails), which stands open in `signoff/pending`. After its
-final stage's swaps, `runH` read +7.38 ps of setup and -6.36 ps of hold,
-on two scan inputs of the header FIFO (the flow's own figures, both
-corners). The misses that remain are mended ahead of the final database by swaps between LVT and
+`flow/route_eco.tcl`). In `runH` that route left 711 markers of the
+router's own, most of them on the gated clock trees' first nets, which
+carry a non-default rule. Sign-off's routing, DRC and LVS checks passed on
+the result. After its final stage's swaps `runH` read +7.38 ps of setup
+and -6.36 ps of hold (the flow's own figures), as sign-off did, and the two
+hold misses stand open in `signoff/pending`. The misses that remain are
+mended ahead of the final database by swaps between LVT and
 SLVT cells, which change no wire (`flow/final_eco.tcl`).
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
@@ -130,11 +132,12 @@ Release 1.1 has not been made. It was to be a commit whose flow passes
 sign-off, with at least +1 ps of setup and hold at every corner, in two
 clean builds at different thread counts, and `signoff run --release` on
 the 12-thread build. `runG`'s pass (eea0948) was not reproduced by a second
-build of the same flow inputs, so the flow was changed (Status), and the
-two builds of the changed flow, `runH` and `runI`, did not get past the
-post-route stage's route (record of `runH`, `runs/route_run7.rst`).
-`signoff run --release` was run on `runH`'s database from the working
-checkout, with the lock beside it; its verdict is in that record.
+build of the same flow inputs, so the flow was changed (Status), and
+neither of the two builds of the changed flow, `runH` and `runI`, gave a
+passing sign-off (record of `runH`, `runs/route_run7.rst`). `signoff run --release -j 12` on `runH`'s
+database, from the working checkout with the lock beside it, ended
+SIGNOFF FAIL with 29 checks passed and `slack` failed; frozen, antenna,
+rebuilt and levels had nothing to judge.
 
 ## Release 1.0
 
