@@ -110,8 +110,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export RUSE_ISH_SDC           = $(SDC_FILE)
 # Clock pins over this slew (ps, slow corner, placement estimate) get a leaf
-# buffer of their own in the tree stage (flow/cts_finish.tcl)
-export CTS_SINK_SLEW_PS       = 40
+# buffer of their own in the tree stage (flow/cts_finish.tcl), in up to
+# CTS_SINK_PASSES passes. On runH, every clock pin over 45 ps after routing
+# read over 35 ps on the placement estimate of the tree stage.
+export CTS_SINK_SLEW_PS       = 35
+export CTS_SINK_PASSES        = 4
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -134,6 +137,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # set_routing_layers, so the global route settings are read again there,
 # with a stand-in via for the router on the kept V9 layer.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_detail_check.tcl
 
 # Each round of antenna repair after the router would rerun its passes over
 # the whole block, so the diodes are placed at global routing only and the
@@ -147,12 +151,25 @@ export SKIP_REPORT_METRICS          = 1
 # keep-outs of the router are removed there in either case.
 ROUTE_ECO ?= 1
 export ROUTE_ECO
-# Delay cells go in front of endpoints under this hold slack (ps, routed
-# parasitics, slow and fast corners), and only the changed nets are routed
-# again. A route that stops on an untouched pin without access point is run
-# again with that pin's net unrouted, up to the given number of attempts.
+# Rounds of the post-route stage (flow/route_eco.tcl): delay cells go in
+# front of endpoints under ROUTE_ECO_HOLD_MARGIN_PS of hold (ps, routed
+# parasitics, slow and fast corners), the changed nets are routed again, and
+# the new wires are extracted and timed at SS, TT and FF. The stage ends once
+# every endpoint is at or over the exit margins at all three, and stops with
+# an error after ROUTE_ECO_ROUNDS rounds otherwise. The exit margins leave
+# room for the difference to sign-off, which was 0.01 ps on runH. Clock pins
+# over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a buffer, routed and
+# extracted before any hold repair. A route that stops on an untouched pin
+# without access point is run again with that pin's net unrouted, up to
+# ROUTE_ECO_MAX_ATTEMPTS; a route that ends with a router violation stops
+# the stage.
 export ROUTE_ECO_HOLD_MARGIN_PS = 5.0
+export ROUTE_ECO_EXIT_HOLD_PS   = 2.0
+export ROUTE_ECO_EXIT_SETUP_PS  = 2.0
+export ROUTE_ECO_ROUNDS         = 4
+export ROUTE_ECO_CLOCK_SLEW_PS  = 50
 export ROUTE_ECO_MAX_ATTEMPTS   = 12
+export ROUTE_ECO_END_ITERATION  = 24
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # The misses that the second route leaves are mended by threshold swaps,
@@ -174,6 +191,6 @@ $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/place_wire
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_clock_slew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
-$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl
-$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl $(FLOW_DIR)/route_eco_extract.tcl $(FLOW_DIR)/port_registers.tcl
+$(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl $(FLOW_DIR)/route_layers.tcl
+$(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl $(FLOW_DIR)/route_eco_extract.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_detail_setup.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL)

@@ -14,23 +14,33 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # Clock slew met in the tree
 # ------------------------------------------------------------------------------
 
-# Port registers far out on the tree's nets get a leaf buffer of their own
-# here, fed beside their leaf's driver (route_clock_slew.tcl), before their
-# spread is balanced and hold is repaired, so that no buffer added after
-# routing moves a port register's latency. In a trial on a 12-thread placement
-# of these sources (equal to runG's: the tree stage without these buffers gave
-# runG's 2,814 hold buffers, +6.38 ps setup and +1.80 ps hold),
-# these were 16 nets; 32 input registers of the packet FIFO's lane group 7
-# read 80 to 83 ps of clock slew on their leaves. The placement estimate of
-# a clock wire is shorter than its route, so the limit here is
-# CTS_SINK_SLEW_PS at the slow corner on that estimate; after routing the
-# limit is 50 ps.
+# Registers far out on the tree's nets get a leaf buffer of their own here
+# (route_clock_slew.tcl), before the port registers' spread is balanced and
+# hold is repaired, so that the tree is final before any hold repair and no
+# clock buffer is needed after routing. Clusters that hold port registers
+# are fed beside their leaf's driver, the others go in series. The limit is
+# CTS_SINK_SLEW_PS at the slow corner on the placement estimate, which read
+# the same clock pin slews as runH's routed parasitics (median ratio 1.00):
+# every pin over 45 ps after routing there was over 35 ps on the estimate.
+# New buffers change the slews of the nets above them, so the check runs
+# again until no pin is over the limit, up to CTS_SINK_PASSES passes.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 source [file join [file dirname [info script]] route_clock_slew.tcl]
-set tree_sink_buffers [clock_sink_buffer [ord::get_db_block] $::env(CTS_SINK_SLEW_PS) tree_sink_buffer \
-                         $::port_register_instances 1]
-utl::info FLW 995 "Tree stage: [llength $tree_sink_buffers] leaf buffers for registers over $::env(CTS_SINK_SLEW_PS) ps of clock slew."
+set tree_sink_buffers {}
+for { set pass 1 } { $pass <= $::env(CTS_SINK_PASSES) } { incr pass } {
+  estimate_parasitics -placement
+  set new_buffers [clock_sink_buffer [ord::get_db_block] $::env(CTS_SINK_SLEW_PS) tree_sink_buffer \
+                     $::port_register_instances]
+  utl::info FLW 995 "Tree stage pass $pass: [llength $new_buffers] leaf buffers for registers over $::env(CTS_SINK_SLEW_PS) ps of clock slew."
+  lappend tree_sink_buffers {*}$new_buffers
+  if { [llength $new_buffers] == 0 } {
+    break
+  }
+}
+if { [llength $new_buffers] > 0 } {
+  utl::error FLW 930 "Clock pins are still over $::env(CTS_SINK_SLEW_PS) ps after $::env(CTS_SINK_PASSES) passes of leaf buffers."
+}
+utl::info FLW 932 "Tree stage: [llength $tree_sink_buffers] leaf buffers in all."
 global_connect
 
 # ------------------------------------------------------------------------------

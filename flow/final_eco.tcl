@@ -373,6 +373,12 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 \
   utl::warn FLW 917 [format "Setup miss left at %s: %.2f ps." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
+# The post-route stage has met its exit margins on the same wires, so a miss
+# here means that the two stages disagree, and the block is not handed on.
+if { $setup_after < 1.0 || $hold_after < 1.0 } {
+  utl::error FLW 956 [format "Setup %.2f ps or hold %.2f ps is under 1 ps after the final stage." \
+                        $setup_after $hold_after]
+}
 
 # Slew and load limits, and clock pins against sign-off's 60 ps at TT (about
 # 76 ps at the slow corner), for the record; a swap cannot mend these.

@@ -37,16 +37,57 @@
 # the packet FIFO's lane group 7 input registers, and their input hold then
 # missed at FF. With every buffer of the tree stage fed from above, the
 # added branches slowed the upper nets, and ungated port registers reached
-# +45.5 ps. So the tree stage buffers only the nets that hold port
-# registers (port_nets_only 1), all fed from above, and the stage after
-# routing buffers every net (port_nets_only 0), feeding from above those
-# that hold port registers. port_instances is a dict of the port registers'
-# instance names.
+# +45.5 ps. So clusters that hold port registers are fed from above, and
+# the others go in series. The tree stage buffers every net, in passes until
+# none is over its limit: on runH it buffered only the nets that held port
+# registers, and the stage after routing then put 14 buffers on the nets
+# left, one of them in series on seven registers of header FIFO entry 3
+# whose scan chain neighbours stayed on the net above; hold had been
+# repaired against the placement estimate of the new net, and word[27]/SI
+# missed by 6.4 ps at FF at sign-off. On runH's placement estimate and
+# routed parasitics the clock pin slews agreed (correlation 0.97, median
+# ratio 1.00), and every pin over 45 ps after routing was over 35 ps on the
+# estimate. port_instances is a dict of the port registers' instance names.
+# The registers over the limit on one net are split into clusters, west to
+# east, of at most CLUSTER_PINS registers within CLUSTER_SPAN_UM of half
+# perimeter, and each cluster gets a buffer of its own. On runH's tree
+# stage one buffer for all of a net's registers left 19 registers of
+# tree_sink_buffer_3 over 35 um at 59.7 ps after routing.
 # Returns the names of the buffers added; ::clock_sink_changed_nets collects
 # the names of the nets that the buffers changed.
 set ::clock_sink_changed_nets {}
-proc clock_sink_buffer { block limit_ps prefix port_instances port_nets_only } {
-  set buffer_cell BUFx4_ASAP7_75t_L
+set ::clock_sink_index 0
+proc clock_sink_clusters { pins max_pins max_span } {
+  set items {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend items [list $x $y $pin]
+  }
+  set clusters {}
+  set cluster {}
+  foreach item [lsort -integer -index 0 $items] {
+    lassign $item x y pin
+    if { [llength $cluster] > 0 } {
+      set xs [concat [lmap c $cluster { lindex $c 0 }] $x]
+      set ys [concat [lmap c $cluster { lindex $c 1 }] $y]
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if { [llength $cluster] >= $max_pins || $span > $max_span } {
+        lappend clusters $cluster
+        set cluster {}
+      }
+    }
+    lappend cluster $item
+  }
+  if { [llength $cluster] > 0 } {
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+proc clock_sink_buffer { block limit_ps prefix port_instances } {
+  set max_pins 12
+  set max_span [ord::microns_to_dbu 30.0]
   set by_net [dict create]
   foreach pin [all_registers -clock_pins] {
     if { [get_property $pin slew_max] <= $limit_ps } {
@@ -60,65 +101,81 @@ proc clock_sink_buffer { block limit_ps prefix port_instances port_nets_only } {
   }
 
   set added {}
-  set index 0
-  dict for {net_name pins} $by_net {
-    set x_sum 0
-    set y_sum 0
-    set worst 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      incr x_sum $x
-      incr y_sum $y
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    set count [llength $pins]
-    set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
-    set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
-    incr index
-    set name ${prefix}_$index
-    set port_count 0
-    foreach pin $pins {
-      if { [dict exists $port_instances [get_full_name [$pin instance]]] } {
-        incr port_count
-      }
-    }
-    if { $port_nets_only && $port_count == 0 } {
-      continue
-    }
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    # insert_buffer may append a number to the names that it is given, so the
-    # new net and buffer are found from a load pin
-    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    set buffer ""
-    foreach iterm [$net getITerms] {
+  set upsizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  dict for {net_name net_pins} $by_net {
+    # The leaf's driver, before any buffer of this net is added
+    set leaf_driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
       if { [$iterm isOutputSignal] } {
-        set buffer [$iterm getInst]
+        set leaf_driver [$iterm getInst]
       }
     }
-    if { $buffer eq "" || [[$buffer getMaster] getName] ne $buffer_cell } {
-      utl::error FLW 994 "No $buffer_cell drives [get_full_name [lindex $pins 0]] after insert_buffer."
+    # A net that an earlier pass made is over the limit because its buffer
+    # is too weak for its cluster: in the first trial of these passes, a
+    # second BUFx4 in series behind one for 12 registers read the same 36 to
+    # 45 ps, pass after pass. Such a buffer is sized up instead.
+    if { $leaf_driver ne "" && [string match *_sink_buffer_* [$leaf_driver getName]] } {
+      set master [[$leaf_driver getMaster] getName]
+      if { [dict exists $upsizes $master] } {
+        set bigger [dict get $upsizes $master]
+        $leaf_driver swapMaster [[ord::get_db] findMaster $bigger]
+        utl::info FLW 936 [format "Clock net %s: %d registers at up to %.1f ps; %s sized up from %s to %s." \
+                             $net_name [llength $net_pins] \
+                             [tcl::mathfunc::max {*}[lmap pin $net_pins { get_property $pin slew_max }]] \
+                             [$leaf_driver getName] $master $bigger]
+        lappend added [$leaf_driver getName]
+        continue
+      }
     }
-    set name [$buffer getName]
-    $net setSigType CLOCK
-    set fed "from $net_name"
-    if { $port_count > 0 } {
-      set leaf_driver ""
-      foreach iterm [[$block findNet $net_name] getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set leaf_driver [$iterm getInst]
+    foreach cluster [clock_sink_clusters $net_pins $max_pins $max_span] {
+      set pins [lmap item $cluster { lindex $item 2 }]
+      set x_sum 0
+      set y_sum 0
+      set worst 0.0
+      set port_count 0
+      foreach item $cluster {
+        lassign $item x y pin
+        incr x_sum $x
+        incr y_sum $y
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if { [dict exists $port_instances [get_full_name [$pin instance]]] } {
+          incr port_count
         }
       }
-      if { $leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]] } {
+      set count [llength $pins]
+      set x [ord::dbu_to_microns [expr {$x_sum / $count}]]
+      set y [ord::dbu_to_microns [expr {$y_sum / $count}]]
+      set name ${prefix}_[incr ::clock_sink_index]
+      # A BUFx4 gave 36 to 45 ps at the slow corner on 12 registers
+      set buffer_cell [expr {$count > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+      # insert_buffer may append a number to the names that it is given, so
+      # the new net and buffer are found from a load pin
+      set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+      set buffer ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set buffer [$iterm getInst]
+        }
+      }
+      if { $buffer eq "" || [[$buffer getMaster] getName] ne $buffer_cell } {
+        utl::error FLW 994 "No $buffer_cell drives [get_full_name [lindex $pins 0]] after insert_buffer."
+      }
+      set name [$buffer getName]
+      $net setSigType CLOCK
+      set fed "from $net_name"
+      if { $port_count > 0 && $leaf_driver ne "" \
+           && [string match BUF* [[$leaf_driver getMaster] getName]] } {
         set upper [[$leaf_driver findITerm A] getNet]
         [$buffer findITerm A] connect $upper
         set fed "from [$upper getName], beside [$leaf_driver getName]"
       }
+      utl::info FLW 993 [format "Clock net %s: %d registers (%d port registers) at up to %.1f ps get %s, fed %s." \
+                           $net_name $count $port_count $worst $name $fed]
+      lappend added $name
+      lappend ::clock_sink_changed_nets $net_name [$net getName] [[[$buffer findITerm A] getNet] getName]
     }
-    utl::info FLW 993 [format "Clock net %s: %d registers (%d port registers) at up to %.1f ps get %s, fed %s." \
-                         $net_name $count $port_count $worst $name $fed]
-    lappend added $name
-    lappend ::clock_sink_changed_nets $net_name [$net getName] [[[$buffer findITerm A] getNet] getName]
   }
   return $added
 }

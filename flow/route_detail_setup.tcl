@@ -27,3 +27,34 @@ if { [$tech findVia VIA9Pad_ROUTER] eq "NULL" } {
 
 source [file join [file dirname [info script]] route_stack_keepout.tcl]
 stack_keepout_add
+
+# ------------------------------------------------------------------------------
+# Clock rules on the pin layers
+# ------------------------------------------------------------------------------
+
+# The tree builder's non-default rules double the spacing on every layer,
+# M1 to M3 included, where clock nets only reach their pins: clock wires
+# run on M4 to M7 (route_layers.tcl). The first route set the pin-access
+# vias of these nets at LEF spacing to the rails (18 nm on M1). A router in
+# a later session reads those vias back as wires of the rule and holds them
+# to its 36 nm: runH's post-route route ended with 196 M1 markers between
+# clknet_0_* vias and VDD or VSS at 18 nm, and 34 more on M2, which no pass
+# could mend. On M1 to M3 the rules therefore take the layer's own width
+# and spacing, so that every session judges these vias alike. M4 to M7
+# keep the doubled spacing.
+set pin_layer_rules 0
+foreach rule [[ord::get_db_block] getNonDefaultRules] {
+  foreach layer_name {M1 M2 M3} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [$rule getLayerRule $layer]
+    if { $layer_rule eq "NULL" } {
+      continue
+    }
+    if { [$layer_rule getSpacing] != [$layer getSpacing] || [$layer_rule getWidth] != [$layer getWidth] } {
+      $layer_rule setSpacing [$layer getSpacing]
+      $layer_rule setWidth [$layer getWidth]
+      incr pin_layer_rules
+    }
+  }
+}
+utl::info FLW 937 "Clock rules set to layer spacing on M1 to M3: $pin_layer_rules layer rules."

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $renamed != 32 } {
-  utl::error FLW 990 "Expected 32 scan port buffers, renamed $renamed."
+  utl::error FLW 933 "Expected 32 scan port buffers, renamed $renamed."
 }
-utl::info FLW 991 "Renamed $renamed scan port buffers."
+utl::info FLW 934 "Renamed $renamed scan port buffers."
 write_db $::env(ECO_ODB)

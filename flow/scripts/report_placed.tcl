@@ -192,7 +192,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { $floating } {
-  utl::error FLW 943 "$floating supply pins are on no net, so their current would be left out."
+  utl::error FLW 935 "$floating supply pins are on no net, so their current would be left out."
 }
 
 # Logic power is a vectorless estimate before the clock tree, with 0.2
