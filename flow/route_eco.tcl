@@ -57,6 +57,7 @@ proc eco_check { odb_name label } {
   }
   set ::eco_last_spef $spef
   set result [dict create worst {} misses {} clock_slew {}]
+  set misses [dict create]
   set in [open $summary]
   while { [gets $in line] >= 0 } {
     set kind [lindex $line 0]
@@ -67,7 +68,7 @@ proc eco_check { odb_name label } {
       }
       setup - hold {
         lassign $line side corner pin slack
-        dict lappend result misses [list $side $corner] $pin $slack
+        dict lappend misses [list $side $corner] $pin $slack
       }
       clock_slew {
         lassign $line kind pin slew
@@ -79,21 +80,22 @@ proc eco_check { odb_name label } {
     }
   }
   close $in
+  dict set result misses $misses
   if { [dict size [dict get $result worst]] != 6 } {
     utl::error FLW 958 "The timing summary $summary lacks a corner: [dict get $result worst]"
   }
   foreach corner {slow typical fast} {
-    set misses {}
+    set counts {}
     foreach side {setup hold} {
       if { [dict exists $result misses [list $side $corner]] } {
-        lappend misses [expr {[llength [dict get $result misses [list $side $corner]]] / 2}]
+        lappend counts [expr {[llength [dict get $result misses [list $side $corner]]] / 2}]
       } else {
-        lappend misses 0
+        lappend counts 0
       }
     }
     utl::info FLW 959 [format "%s, %s: worst setup %.2f ps, worst hold %.2f ps; %d setup and %d hold endpoints under %.1f and %.1f ps." \
                          $label $corner [dict get $result worst [list $corner setup]] \
-                         [dict get $result worst [list $corner hold]] {*}$misses \
+                         [dict get $result worst [list $corner hold]] {*}$counts \
                          $::env(ROUTE_ECO_EXIT_SETUP_PS) $::env(ROUTE_ECO_EXIT_HOLD_PS)]
   }
   utl::info FLW 960 "$label: [expr {[llength [dict get $result clock_slew]] / 2}] clock pins over $::env(ROUTE_ECO_CLOCK_SLEW_PS) ps."
