@@ -257,6 +257,50 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
   }
   set markers [drt::detailed_route_num_drvs]
   utl::info FLW 928 "Round $round: incremental route done in $attempt attempts with $markers router violations; [dict size $extra_nets] untouched nets were routed again for pin access."
+
+  # A router in this session holds the wires that it did not route as they
+  # are, and on runH it left 711 markers that no pass touched (each pass
+  # after the fourth took no time): every one lay between such wires, pins
+  # and the rails, on nets that the first route had left clean. The signal
+  # nets that such a marker names are therefore routed again in this
+  # session, so that this router places them by its own view, and the route
+  # is run again, up to ROUTE_ECO_MARKER_ATTEMPTS times.
+  for { set marker_attempt 1 } { $markers > 0 && $marker_attempt <= $::env(ROUTE_ECO_MARKER_ATTEMPTS) } \
+      { incr marker_attempt } {
+    set report $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt
+    if { ![file exists $report] } {
+      utl::error FLW 970 "The router left $markers violations and no report ($report)."
+    }
+    set in [open $report]
+    set text [read $in]
+    close $in
+    file copy -force $report $report.$marker_attempt
+    set marker_nets [dict create]
+    foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+      # Names keep their escapes, so the line is split on blanks, not as a list
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if { [string match net:* $source] } {
+          set net [$block findNet [string range $source 4 end]]
+          if { $net ne "NULL" && ![$net isSpecial] } {
+            dict set marker_nets [$net getName] 1
+          }
+        }
+      }
+    }
+    if { [dict size $marker_nets] == 0 } {
+      break
+    }
+    dict for {net_name flag} $marker_nets {
+      set net [$block findNet $net_name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 976 "Round $round: $markers router violations left; the [dict size $marker_nets] signal nets that they name are routed again (attempt $marker_attempt)."
+    detailed_route {*}$route_args
+    set markers [drt::detailed_route_num_drvs]
+    utl::info FLW 978 "Round $round: $markers router violations after marker attempt $marker_attempt."
+  }
   if { $markers > 0 } {
     utl::error FLW 969 "The incremental route of round $round ended with $markers router violations ($::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt)."
   }
