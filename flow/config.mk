@@ -162,8 +162,10 @@ export ROUTE_ECO
 # extracted before any hold repair. A route that stops on an untouched pin
 # without access point is run again with that pin's net unrouted, up to
 # ROUTE_ECO_MAX_ATTEMPTS. Signal nets that the router's markers name after
-# a route are routed again, up to ROUTE_ECO_MARKER_ATTEMPTS times, and a
-# route that still ends with a router violation stops the stage.
+# a route are routed again, up to ROUTE_ECO_MARKER_ATTEMPTS times; should
+# markers still stand, the whole block is routed again from its guides
+# (ROUTE_ECO_FULL_REROUTE), and a route that still ends with a router
+# violation stops the stage.
 export ROUTE_ECO_HOLD_MARGIN_PS = 5.0
 export ROUTE_ECO_EXIT_HOLD_PS   = 2.0
 export ROUTE_ECO_EXIT_SETUP_PS  = 2.0
@@ -171,7 +173,8 @@ export ROUTE_ECO_ROUNDS         = 4
 export ROUTE_ECO_CLOCK_SLEW_PS  = 50
 export ROUTE_ECO_MAX_ATTEMPTS   = 12
 export ROUTE_ECO_END_ITERATION  = 24
-export ROUTE_ECO_MARKER_ATTEMPTS = 2
+export ROUTE_ECO_MARKER_ATTEMPTS = 1
+export ROUTE_ECO_FULL_REROUTE    = 1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # The misses that the second route leaves are mended by threshold swaps,

@@ -301,6 +301,29 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
     set markers [drt::detailed_route_num_drvs]
     utl::info FLW 978 "Round $round: $markers router violations after marker attempt $marker_attempt."
   }
+  # Should markers still stand, every signal wire is removed and the block
+  # is routed again from its guides, as the first route was, in this
+  # session. In runJ's first round the markers stood at 295 after the
+  # seventh pass of the incremental route and its retry, and no pass
+  # after that changed them.
+  if { $markers > 0 && $::env(ROUTE_ECO_FULL_REROUTE) } {
+    set removed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    utl::warn FLW 979 "Round $round: $markers router violations left; the wires of all $removed signal nets are removed and the block is routed again from its guides."
+    # The pass limit of the first route, where the flow sets one
+    set full_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt -verbose 1]
+    if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+      lappend full_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$full_args
+    set markers [drt::detailed_route_num_drvs]
+    utl::info FLW 989 "Round $round: $markers router violations after the route from the guides."
+  }
   if { $markers > 0 } {
     utl::error FLW 969 "The incremental route of round $round ended with $markers router violations ($::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt)."
   }
