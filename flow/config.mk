@@ -175,6 +175,8 @@ export ROUTE_ECO_MAX_ATTEMPTS   = 12
 export ROUTE_ECO_END_ITERATION  = 24
 export ROUTE_ECO_MARKER_ATTEMPTS = 1
 export ROUTE_ECO_FULL_REROUTE    = 1
+ROUTE_ECO_ROUTE ?= incremental
+export ROUTE_ECO_ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 
 # The misses that the second route leaves are mended by threshold swaps,

@@ -224,6 +224,24 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt -verbose 1 \
                     -droute_end_iter $::env(ROUTE_ECO_END_ITERATION)]
+  # ROUTE_ECO_ROUTE = full routes the whole block again from its guides in
+  # each round, in place of the incremental route of the changed nets
+  if { $::env(ROUTE_ECO_ROUTE) eq "full" } {
+    set removed 0
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    utl::info FLW 900 "Round $round: the wires of all $removed signal nets are removed; the block is routed again from its guides."
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt -verbose 1]
+    if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+      lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+  } elseif { $::env(ROUTE_ECO_ROUTE) ne "incremental" } {
+    utl::error FLW 899 "ROUTE_ECO_ROUTE is $::env(ROUTE_ECO_ROUTE), not incremental or full."
+  }
   stack_keepout_remove
   source [file join $::flow_dir route_detail_setup.tcl]
 
