@@ -153,7 +153,7 @@ ROUTE_ECO ?= 1
 export ROUTE_ECO
 # Rounds of the post-route stage (flow/route_eco.tcl): delay cells go in
 # front of endpoints under ROUTE_ECO_HOLD_MARGIN_PS of hold (ps, routed
-# parasitics, slow and fast corners), the changed nets are routed again, and
+# parasitics, slow and fast corners), the block is routed again, and
 # the new wires are extracted and timed at SS, TT and FF. The stage ends once
 # every endpoint is at or over the exit margins at all three, and stops with
 # an error after ROUTE_ECO_ROUNDS rounds otherwise. The exit margins leave
@@ -175,7 +175,11 @@ export ROUTE_ECO_MAX_ATTEMPTS   = 12
 export ROUTE_ECO_END_ITERATION  = 24
 export ROUTE_ECO_MARKER_ATTEMPTS = 1
 export ROUTE_ECO_FULL_REROUTE    = 1
-ROUTE_ECO_ROUTE ?= incremental
+# Each round routes the whole block again from its guides (full). The
+# incremental route of the changed nets alone (incremental) stopped on 295
+# markers in runJ's first round, which no later pass and no second route of
+# the nets that they named changed (runs/route_run8.rst).
+ROUTE_ECO_ROUTE ?= full
 export ROUTE_ECO_ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 

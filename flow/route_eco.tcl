@@ -5,8 +5,9 @@
 # ==============================================================================
 
 # Each round repairs on the extracted parasitics of the last route, places
-# only the cells that it changed, routes the changed nets again, and has the
-# new wires extracted and timed at SS, TT and FF in a second session
+# only the cells that it changed, routes again (the whole block from its
+# guides, or with ROUTE_ECO_ROUTE = incremental the changed nets alone), and
+# has the new wires extracted and timed at SS, TT and FF in a second session
 # (route_eco_extract.tcl). The stage ends when every endpoint meets the exit
 # margins at all three corners, and stops with an error if one misses after
 # the last round, or if a route leaves a router violation.
@@ -274,7 +275,7 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
     }
   }
   set markers [drt::detailed_route_num_drvs]
-  utl::info FLW 928 "Round $round: incremental route done in $attempt attempts with $markers router violations; [dict size $extra_nets] untouched nets were routed again for pin access."
+  utl::info FLW 928 "Round $round: route done in $attempt attempts with $markers router violations; [dict size $extra_nets] untouched nets were routed again for pin access."
 
   # A router in this session holds the wires that it did not route as they
   # are, and on runH it left 711 markers that no pass touched (each pass
