@@ -23,8 +23,9 @@ the run of its figures: the outline, power and results tables give
 ``runG``; the clock, scan and view sections still give ``runE``, the run of
 release 1.0 (commit a11b3d3), and were not measured again on ``runF`` or
 ``runG``. Release 1.1, which was to hand off a build of the changed tree
-and post-route stages, has not been made, because no build of that flow
-passed sign-off, so the views of record stay those of ``runG``. Each
+and post-route stages, has not been made: of that flow only a trial from
+``runH``'s placement, ``runJ``, has passed sign-off, and no views were
+written from it, so the views of record stay those of ``runG``. Each
 figure is given once, in a table, and those that rest on the SRAMs'
 typical-only views are marked as estimates.
 

@@ -36,6 +36,7 @@ runF          final, full sign-off   +6.4     0        +1.8  0        37,741 9,4
 runG          final, full sign-off   +6.4     0        +1.8  0        37,835 9,479           6,653     66,697 stack end-caps; SIGNOFF PASS, clean build
 runH          final, full sign-off   +3.3     0        +1.9  0        37,832 9,303           3,709     --     port leaf buffers, ECO route; FAIL, 2 holds
 runI          post-route route       +3.3     0        +1.9  0        37,832 --              --        --     8 threads, equal to runH; stopped
+runJ          final, sign-off        +6.0     0        +1.1  0        37,777 9,332           3,863     63,995 trial from runH: tree, rounds; SIGNOFF PASS
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -57,4 +58,7 @@ buffers and the threshold-swap stage, and its sign-off), the record of
 ``runG`` (the cause of the last DRC markers, end-capped stack cuts, and the
 run from a clean checkout that signs off), and the record of ``runH`` and
 ``runI`` (leaf buffers for port registers in the tree stage, the post-route
-repair as an ECO, and the incremental route that did not converge).
+repair as an ECO, and the incremental route that did not converge), and
+the record of the trial ``runJ`` (leaf buffers on every clock net, the
+clock rules on M1 to M3, the post-route stage in rounds with routes from
+the guides).

@@ -28,18 +28,17 @@ checks passed (lock, frozen, antenna, rebuilt, levels and record had
 nothing to judge; lock because a clean clone has no locked copy beside it)
 and an empty pending list. Every own check passed on the same database.
 
-**The flow at this commit is not signed off.** A second clean build of
-eea0948's flow inputs, at 12 threads on another machine of the same
-installation, did not reproduce `runG`'s pass: its sign-off ended SIGNOFF
-FAIL on `slack`, with hold at FF at -3.27 ps on lane group 7 of the packet
-FIFO's input registers. The tree stage and the post-route stage were
-changed for that (see Status). Of two clean builds of the changed flow,
-`runH` (12 threads) ended `signoff run --release` with SIGNOFF FAIL: 29
-checks passed, the lock check among them, and `slack` failed on two hold
-endpoints, -6.4 ps at FF and -2.3 ps at TT, scan inputs of the header FIFO
-behind a clock buffer added after routing. `runI` (8 threads) was stopped
-in the post-route stage with figures equal to `runH`'s. Release 1.1 has not
-been made (record of `runH`, `runs/route_run7.rst`).
+**The flow at this commit has not been built from a clean clone.** A
+second clean build of eea0948's flow inputs did not reproduce `runG`'s
+pass (hold at FF at -3.27 ps), and of two clean builds of the next flow,
+`runH` (12 threads) ended `signoff run --release` with SIGNOFF FAIL on two
+hold endpoints (-6.4 ps at FF) behind a clock buffer added after routing,
+with 711 router violations left by its post-route route (record of `runH`,
+`runs/route_run7.rst`). The tree stage and the post-route stage were
+changed for those causes (see Status). `runJ`, a trial of the changed flow
+from `runH`'s saved placement, not a release, ended `signoff run` with SIGNOFF PASS, 29 checks passed, +8.56 ps of
+setup at SS and +3.38 ps of hold at FF, its worst (record
+`runs/route_run8.rst`). Release 1.1 has not been made.
 
 ## Targets and results
 
@@ -88,29 +87,48 @@ scan chains ordered by clock branch, and, on `runG`'s routed design
 corner, output hold, port skew, clock and data slew, IR drop, and the
 hand-off views with a check for each.
 
-Open at this commit: hold on two scan inputs of the header FIFO in
-`runH`, the one row of the pending list (`signoff/pending`), and so a
-passing sign-off of a clean build of this flow.
+Open at this commit: two clean builds of this flow and their sign-off,
+and so release 1.1. The pending list (`signoff/pending`) is empty: its one
+row, `runH`'s hold misses, has nothing failing under it in `runJ`.
 
 Margins of `runG` to know: hold at FF passes by +0.07 ps, on the input path
 `pkt_in_tlast` to `u_packet_fifo.g_input[7].g_last.group_last`, and setup
 at SS by +9.1 ps. The DRC deck ran on 88 of the die's 440 windows, as
 sign-off draws them; the other windows of `runG` were not checked.
 
-Since eea0948 the tree stage gives port registers on slow clock leaves a
-buffer of their own, fed beside the leaf's driver, before it balances
-them and repairs hold, and the post-route stage repairs hold on the first
-route's parasitics as an ECO: delay cells under 5 ps of hold, and an
-incremental route of the changed nets and the scan enable nets, with no
-second route of the whole block (`flow/cts_finish.tcl`,
-`flow/route_eco.tcl`). In `runH` that route left 711 markers of the
-router's own, most of them on the gated clock trees' first nets, which
-carry a non-default rule. Sign-off's routing, DRC and LVS checks passed on
-the result. After its final stage's swaps `runH` read +7.38 ps of setup
-and -6.36 ps of hold (the flow's own figures), as sign-off did, and the two
-hold misses stand open in `signoff/pending`. The misses that remain are
-mended ahead of the final database by swaps between LVT and
-SLVT cells, which change no wire (`flow/final_eco.tcl`).
+What the flow at this commit does after placement, and what the trial
+`runJ` showed (record `runs/route_run8.rst`; `runJ` ran from `runH`'s
+saved placement, stage by stage, on this host, and is not a release):
+
+* The tree stage meets clock slew before the port registers are balanced
+  and hold is repaired: every register over 35 ps (slow corner, placement
+  estimate) gets a leaf buffer, in clusters of at most 12 within 30 um, in
+  passes until none is over; clusters with port registers are fed beside
+  their leaf's driver (`flow/cts_finish.tcl`, `flow/route_clock_slew.tcl`).
+  On `runH`'s placement that was 103 buffers, and the port registers lay
+  from -26.9 to +33.6 ps of the mean after balancing.
+* The first route and every later route stop the flow on any router
+  violation (`flow/route_detail_check.tcl`, `flow/route_eco.tcl`). The
+  tree's non-default rules take the layer spacing on M1 to M3, where clock
+  nets only reach their pins, so that a router in a later session judges
+  the first route's pin-access vias as the first did; in `runH` those vias
+  gave most of the 711 markers.
+* The post-route stage works in rounds (`flow/route_eco.tcl`,
+  `flow/route_eco_extract.tcl`): it extracts and times each route at SS,
+  TT and FF in a second session, adds a clock buffer only where a clock pin
+  is over 50 ps (then routed and extracted before any hold repair), puts
+  delay cells in front of endpoints under 5 ps of hold, routes the whole
+  block again from its guides, and stops when every endpoint is at or
+  over 2 ps of setup and hold at the three corners, or with an error after
+  four rounds. In `runJ` it added no clock buffer, 384 and then 107 delay
+  cells, and its two routes ended with no violation; after the second
+  round the worst slacks were +8.56 ps of setup at SS and +9.86, +7.50 and
+  +4.27 ps of hold at SS, TT and FF. The incremental route of the changed
+  nets alone (`ROUTE_ECO_ROUTE=incremental`) stood at 295 markers in
+  `runJ`'s first round, and why was not found.
+* The final stage swaps thresholds for what is left (`flow/final_eco.tcl`)
+  and stops if setup or hold is under 1 ps.
+
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
 
@@ -128,12 +146,15 @@ scan chains and views for the chip.
 
 ## Release 1.1
 
-Release 1.1 has not been made. It was to be a commit whose flow passes
-sign-off, with at least +1 ps of setup and hold at every corner, in two
+Release 1.1 has not been made. The trial `runJ` of this commit's flow
+passed sign-off (Status), but it reused `runH`'s placement and ran from
+several commits, so it is not a release; the two clean builds of one
+commit and `signoff run --release` on the 12-thread build are still to
+come. Release 1.1 is to be a commit whose flow passes sign-off, with at least +1 ps of setup and hold at every corner, in two
 clean builds at different thread counts, and `signoff run --release` on
 the 12-thread build. `runG`'s pass (eea0948) was not reproduced by a second
 build of the same flow inputs, so the flow was changed (Status), and
-neither of the two builds of the changed flow, `runH` and `runI`, gave a
+neither of the two builds of the next flow, `runH` and `runI`, gave a
 passing sign-off (record of `runH`, `runs/route_run7.rst`). `signoff run --release -j 12` on `runH`'s
 database, from the working checkout with the lock beside it, ended
 SIGNOFF FAIL with 29 checks passed and `slack` failed; frozen, antenna,
