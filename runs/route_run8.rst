@@ -326,6 +326,15 @@ The layout picture of ``runJ``'s final database is ``runs/layout_runJ.png``
   ``runH``); left as it is, since the tree stage of ``runJ`` ran with it.
 * ``runJ``'s tree stage and first route ran at 10 threads, its
   post-route stage at 12.
+* The first route's check was seen to fail once, by hand, on ORFS' own
+  ``gcd`` example for asap7: its global route routed with
+  ``detailed_route -droute_end_iter 1`` left 9 violations, and sourcing
+  ``flow/route_detail_check.tcl`` then stopped with ``[ERROR FLW-0939] The
+  first route ended with 9 router violations``. That demonstration is not
+  a make target. The post-route stage's own stops (FLW-0969 on router
+  violations, FLW-0950 on a miss after the last round, FLW-0957 on an
+  unparsed summary line) were not seen to fire: ``runJ``'s incremental
+  attempt was stopped in its second marker attempt, before FLW-0969.
 
 
 
