@@ -154,6 +154,28 @@ scan-shift:
 	scripts/check_scan_shift.sh --demo-break $(SCAN_ODB)
 
 # ------------------------------------------------------------------------------
+# Windows and markers of one sign-off DRC draw
+# ------------------------------------------------------------------------------
+
+# DRC_DIR is the drc folder of a sign-off run, such as one of
+# 'signoff run ... --only drc --seed N --out build/signoff/drc_seedN'
+DRC_DIR ?= build/signoff/ruse_ish/drc
+DRC_BAD_DIR = build/drc_windows_bad
+
+.PHONY: drc-windows drc-windows-demo
+drc-windows:
+	$(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(DRC_DIR)
+
+# The listing must fail on a marker line that it cannot read
+drc-windows-demo:
+	rm -rf $(DRC_BAD_DIR)
+	mkdir -p $(DRC_BAD_DIR)
+	cp $(DRC_DIR)/window0.gds $(DRC_BAD_DIR)/
+	head -n 3 $(DRC_DIR)/violations.txt > $(DRC_BAD_DIR)/violations.txt
+	echo 'M1.S.2 1.0 2.0' >> $(DRC_BAD_DIR)/violations.txt
+	scripts/expect_failure.sh "unparsed line" $(or $(PYTHON_EXE),python3) scripts/drc_windows.py $(DRC_BAD_DIR)
+
+# ------------------------------------------------------------------------------
 # Sign-off of the routed block
 # ------------------------------------------------------------------------------
 
