@@ -37,6 +37,8 @@ runG          final, full sign-off   +6.4     0        +1.8  0        37,835 9,4
 runH          final, full sign-off   +3.3     0        +1.9  0        37,832 9,303           3,709     --     port leaf buffers, ECO route; FAIL, 2 holds
 runI          post-route route       +3.3     0        +1.9  0        37,832 --              --        --     8 threads, equal to runH; stopped
 runJ          final, sign-off        +6.0     0        +1.1  0        37,777 9,332           3,863     63,995 trial from runH: tree, rounds; SIGNOFF PASS
+runK          final, full sign-off   +6.0     0        +1.1  0        37,777 9,332           3,863     63,995 release 1.1, 12 threads; --release PASS
+runL          post-route, 4 rounds   +6.0     0        +1.1  0        37,751 --              4,011     --     release 1.1, 8 threads; FLW-0950, stopped
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -61,4 +63,6 @@ run from a clean checkout that signs off), and the record of ``runH`` and
 repair as an ECO, and the incremental route that did not converge), and
 the record of the trial ``runJ`` (leaf buffers on every clock net, the
 clock rules on M1 to M3, the post-route stage in rounds with routes from
-the guides).
+the guides), and the record of release 1.1 (``runK`` and ``runL``, two
+clean builds of one commit at 12 and 8 threads, the release verdict, the
+own checks and three DRC draws).

@@ -1,0 +1,248 @@
+.. ----------------------------------------------------------------------------
+.. release_1_1.rst
+.. Release 1.1: two clean builds of bf784dc, runK and runL
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run record: release 1.1, clean builds ``runK`` and ``runL``
+===========================================================
+
+Release 1.1 is commit bf784dc. Two clean clones of it, each with its own
+empty build folder on this host, were built side by side from synthesis to
+GDS and views, both started at 07:44 on the same day: ``runK`` at 12
+threads (``make all FLOW_THREADS=12 NUM_CORES=12``) and ``runL`` at 8
+(``make all FLOW_THREADS=8 NUM_CORES=8``). Neither build was moved to
+another commit or restarted. The host had 15 cores and 47 GB; a 16 GB swap
+file was added to it while the two first routes ran, against both
+post-route stages peaking together (neither used it: swap in use stayed at
+0 in every reading taken).
+
+``signoff run signoff/ruse_ish.toml --release -j 12 --out
+build/signoff/release``, from the working checkout at bf784dc with
+``build/`` linked to ``runK``'s folder and the locked limits beside it,
+ended **SIGNOFF PASS**, 30 checks passed, the lock check among them.
+**Release 1.1 is not signed off**: the second build, ``runL``, stopped in
+its post-route stage (FLW-0950) with hold under the exit margin after the
+four rounds allowed (section 2), so the pair does not meet the release's
+condition of two passing clean builds.
+Frozen, antenna, rebuilt and levels had nothing to judge: the configuration
+freezes nothing, the kit has no antenna rules, no rebuilt view is listed,
+and no macro is a hardened block.
+
+1. Runs and commands
+====================
+
+========================= ==================================================================
+Run                       What it was
+========================= ==================================================================
+``runK`` build            clean clone of bf784dc, ``make all FLOW_THREADS=12 NUM_CORES=12``,
+                          07:44 to 10:57 (3 h 13 min), exit 0
+``runL`` build            clean clone of bf784dc, ``make all FLOW_THREADS=8 NUM_CORES=8``,
+                          07:44 to 13:55, exit 2: stopped in the post-route stage (FLW-0950)
+``runK`` record           ``signoff run signoff/ruse_ish.toml --record -j 12 --out
+                          build/signoff/record`` from the working checkout: SIGNOFF PASS,
+                          29 passed (record N/A: it wrote runs/signoff.csv), 13 min
+``runK`` release          ``signoff run signoff/ruse_ish.toml --release -j 12 --out
+                          build/signoff/release``, after the record run: SIGNOFF PASS,
+                          30 passed (record compared and passed), 13 min
+``runK`` DRC draws        ``signoff run ... --only drc --seed 2 -j 4 --out
+                          build/signoff/drc_seed2`` and the same with ``--seed 3``:
+                          SIGNOFF PARTIAL, drc passed in each
+``runL`` sign-off         not run: the build stopped before its final stage
+========================= ==================================================================
+
+The first attempt at the release verdict combined ``--release`` and
+``--record`` in one run, which the command refuses (``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``,
+exit 2, nothing judged). The record was then written by the full run above,
+and the release run compared its figures with it. ``runs/signoff.csv``
+comes from ``runK``'s record run.
+
+2. Both builds, stage by stage
+==============================
+
+Flow figures are the flow's own: the placement estimate up to the first
+route, then the post-route stage's second session on each route's
+extraction, at SS unless a corner is named. Sign-off figures are
+sign-off's. Times are wall-clock times from each stage's log.
+
+The two builds agree exactly up to the tree stage (same tree, same hold
+buffers, same slacks), and part from global routing on, where the thread
+count changes the router's result. ``runK`` repeats the trial ``runJ``
+(record ``route_run8.rst``) figure for figure from the tree stage on,
+although ``runJ`` ran its tree stage and first route at 10 threads from
+``runH``'s placement: its final database gives the same layout picture,
+byte for byte, and the same sign-off figures.
+
+============================================== ==================================== ========================================
+Stage, figure                                  ``runK`` (12 threads)                ``runL`` (8 threads)
+============================================== ==================================== ========================================
+Synthesis, floorplan, placement (wall time)    6 min                                6 min
+Tree stage: leaf buffers                       103 (102 + 1 pass)                   103 (102 + 1 pass)
+Tree stage: port registers after balancing     -26.9 to +33.6 ps                    -26.9 to +33.6 ps
+(core_clk)
+Tree stage: hold buffers, setup, hold          2,807, +6.03, +1.05 ps               2,807, +6.03, +1.05 ps
+Global route: slew buffers, hold buffers,      169 (88 nets), 565, 0                168 (87 nets), 556, 0
+overflow
+First route: violations by pass                37,777, 8,568, 7,462, 374, 17, 8, 8, 37,751, 8,399, 7,839, 448, 34, 8, 8, 0
+                                               2, 0
+First route (wall time, peak memory)           51 min 57 s, 19.5 GB                 1 h 17 min, 18.6 GB
+After the first route: setup SS, hold SS, TT,  -21.01, -10.82, -10.46, -13.88       -34.55, -17.26, -11.95, -14.20
+FF (ps)
+Clock pins over 50 ps after the first route;   0; 0                                 0; 0
+post-route clock buffers
+Round 1: setup repair, delay cells             2 threshold swaps, 1 slew buffer;    4 threshold swaps, 1 slew buffer; 502
+                                               384
+After round 1: setup SS, hold SS, TT, FF (ps)  +12.57, +1.32, +3.93, -2.90          +12.18, +4.83, +3.57, -2.02
+Round 2: delay cells; after it: setup SS, hold 107; +8.56, +9.86, +7.50, +4.27      88; +4.91, +8.18, +6.00, +0.54
+SS, TT, FF (ps)
+Round 3: delay cells; after it                 --                                   28; -0.64 (1 endpoint), +6.38, +6.23,
+                                                                                    +0.57
+Round 4: delay cells; after it                 --                                   30; +4.60, -0.69, +1.77, -1.06 (4
+                                                                                    endpoints at FF)
+Router violations at each route                0 (first), 0, 0                      0 (first), 0, 0, 0, 0
+Post-route stage: end                          met in 2 rounds (FLW-0954)           FLW-0950 after 4 rounds: the build
+                                                                                    stopped
+Post-route stage (wall time, peak memory)      1 h 53 min, 22.7 GB                  4 h 37 min, 23.2 GB
+Hold buffers and delay cells                   3,863                                4,011 (2 pins had no room for one)
+Final stage, views, sign-off                   0 swaps kept; views; SIGNOFF PASS    not reached
+                                               (29 record, 30 release)
+Sign-off: setup SS; hold SS, TT, FF (both      +8.56; +8.55, +4.90, +3.38 ps        --
+modes)
+Sign-off: output hold at FF; port skew SS, TT, +22.7; 32.8, 24.2, 24.9 ps           --
+FF
+Sign-off: clock slew TT; IR VDD, VSS; power    35.2 ps; 2.71%, 2.57%; 84.77 mW      --
+Sign-off: standard cells, cell area            63,995, 9,332.3 um2                  --
+============================================== ==================================== ========================================
+
+``runL``'s first route gave it 13.5 ps less setup at SS than ``runK``'s
+(the same endpoint, ``u_lookup.u_bridge.ack_payload_core[25]``), which
+round 1 mended by four threshold swaps; its rounds then moved hold at FF
+under the 2 ps exit margin twice (13 endpoints after round 1, 2 after round
+2), each time on a route from the guides that moved the wires around the
+delay cells of the round before. Rounds 3 and 4 did the same with 28
+and 30 cells: each route from the guides moved a few endpoints at FF and
+SS under the margin again, and two pins had no room for a delay cell.
+The cause is the one seen in ``runJ``'s first round, that a round's delay
+cells are judged only on the next round's full route; it was not fixed.
+
+3. Release report
+=================
+
+Excerpt of the release run's output:
+
+::
+
+    signoff 1.6d: ruse_ish (block, asap7); logs in .../build/signoff/release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 135 s
+    PASS  slack        42 of 42 items passed, 237 s
+    PASS  drc          3 of 3 items passed, 565 s
+            note: the deck ran on 88 of the die's 440 windows; --seed draws others
+            note: 45070 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  routing      7 of 7 items passed, 591 s
+    PASS  clocks       16 of 16 items passed, 772 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ruse_ish: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Worst paths of the release run, the same in both modes except setup:
+
+============== ========== ==================================================== ==========================================================
+Check          Slack      Start                                                End
+============== ========== ==================================================== ==========================================================
+Setup SS func  +8.56 ps   ``u_lookup.u_bridge.request_macro[4]$_DFFE_PP_/QN``  ``u_lookup.u_bridge.ack_payload_core[25]$_DFFE_PP_/D``
+Setup TT func  +189.4 ps  ``pkt_in_tvalid``                                    ``u_packet_fifo.g_input[7].u_input_gate.u_icg/ENA``
+Setup FF func  +249.6 ps  ``pkt_in_tvalid``                                    ``u_packet_fifo.g_input[7].u_input_gate.u_icg/ENA``
+Setup SS shift +5,414 ps  ``fab_rst_n``                                        ``u_lookup.fm_write_e2[0]$_SDFF_PN0_/D``
+Hold SS        +8.55 ps   ``pkt_in_tdata[174]``                                ``u_packet_fifo.g_input[2].group_data[46]$_DFF_P_/D``
+Hold TT        +4.90 ps   ``pkt_in_tdata[372]``                                ``u_packet_fifo.g_input[5].group_data[52]$_DFF_P_/D``
+Hold FF        +3.38 ps   ``res_meta[122]``                                    ``u_lookup.meta_e0[122]$_DFF_P_/D``
+Output hold FF +22.7 ps   ``u_output_stage.g_main[1].group_data[51]$_DFF_P_``  ``pkt_out_tdata[115]``
+============== ========== ==================================================== ==========================================================
+
+Power (workload test, mode func, SS, 84.77 mW in all): SRAMs 74.83 mW;
+logic 9.94 mW (clock network 2.71, registers 3.27, combinational 3.96);
+leakage, counted within those, 2.78 mW. The SRAM figure is only what their
+Liberty and the configured macro power state, so power is an estimate.
+
+4. Own checks on the release build
+==================================
+
+Each ran in ``runK``'s clone on its build folder, one after the other, at 4
+threads; every one passed (exit 0):
+
+============================ ================================================================
+Target                       Result
+============================ ================================================================
+``make scan-shift``          ``SCAN PASS 16 chains, 1448 cycles``; its cut chain 5 failed as
+                             it must
+``make fourstate``,          FOURSTATE PASS; the planted fault failed as it must
+``fourstate-demo``
+``make check-reset-tree``,   RESET_TREE PASS, 6 asynchronous flip-flops reach 3 output ports
+``check-reset-tree-demo``    and no synchronous input; the planted fault failed as it must
+``make check-layout``        M6 8.65%, M7 24.48% of tracks (limits 15%, 25%); SLVT 1,444 of
+                             63,995 cells, 2.26% (limit 35%); no shape above M7; port
+                             registers 32.8 ps (SS) and 24.9 ps (FF) from the mean
+``make check-layout-demo``   each check failed on its damaged copy
+``make report-track-share``, ``runs/track_share.rpt`` and ``runs/gds_layers.rpt`` written
+``report-gds-layers``,       again, equal to the committed files byte for byte; the demo
+``report-demo``              failed both on their damaged copies
+``make views-check``         every view passed (GDS 154 cells; 64,009 instances; 128,018
+                             supply pins; 65,226 nets in each SPEF; clock-to-output at TT 73%
+                             and at FF 57% of SS)
+``make views-check-demo``    each check failed on its damaged view
+``make picture``             ``runs/layout_routed.png``
+============================ ================================================================
+
+5. Other DRC draws
+==================
+
+Sign-off's DRC runs the deck on 88 of the die's 440 windows (a grid of 40
+columns of about 9.9 um by 11 rows of about 9.3 um, each drawn with a
+margin). Two more draws ran on ``runK``'s final GDS. ``make drc-windows
+DRC_DIR=<run>/drc`` lists each window's extent (its via shapes' extent)
+and counts the markers by rule and window:
+
+======================== ======= ============= =================================== ======================
+Draw                     Windows Judged        Stock-rule markers (not judged)     Rules with markers
+                                 markers
+======================== ======= ============= =================================== ======================
+default (record run)     88      0             45,070                              17
+``--seed 2``             88      0             43,728                              18
+``--seed 3``             88      0             45,513                              16
+======================== ======= ============= =================================== ======================
+
+The three draws cover 171 distinct windows of the 440 (42 of the default
+draw's windows recur in seed 2's, 36 in seed 3's, and 34 are shared by
+seeds 2 and 3); the other 269 windows were not checked. Every marker lies
+in a rule that the command counts as one stock blocks break too: M1.S.4-5
+appeared in seeds 2 and 3 and not in the default draw; LIG.LISD.S.7 and
+LIG.SDT.S.8 in the default draw and seed 2 only. No marker was judged, so
+none is a listed miss.
+
+6. Hand-off views
+=================
+
+``make views`` ran within ``runK``'s ``make all`` (the target ``all`` is
+``final views``) and wrote the 14 files of ``build/ruse_ish/views/``:
+``ruse_ish.gds``, ``ruse_ish.lef``, ``ruse_ish.v``, ``ruse_ish_supply.v``,
+``ruse_ish_{slow,typical,fast}.spef``, ``ruse_ish_{slow,typical,fast}.lib``
+(each Liberty in a session with its corner alone),
+``ruse_ish_{func,shift}.sdc`` and ``ruse_ish_{func,shift}_resolved.sdc``.
+Views are build results and are not committed.
+
+7. Not run, and left alone
+==========================
+
+* The DRC deck checked 171 of the 440 windows over the three draws; the
+  rest of the die was not checked.
+* The own checks ran on ``runK`` only, not on ``runL``.
+* ``runL`` wrote no final database, views or sign-off.
+* The post-route stage's own stops (FLW-0969, FLW-0950, FLW-0957) did not
+  fire in either build and have still not been seen to fire.
+* ``runL`` did not close: four rounds left 4 hold endpoints under the
+  2 ps margin at FF (-1.06 ps) and 1 at SS (-0.69 ps), and the stage
+  stopped the build. No fix was made and the pair was not built again.
+* Sign-off's hold at FF is below the flow's own (``runK``: +3.38 against
+  +4.27 ps), on input-port paths, as in ``runJ``; the flow's 2 ps exit
+  margin covers that, and the difference was not traced further.

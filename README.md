@@ -15,104 +15,95 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runG`: the
-14 SRAMs on the south edge (dark), the M7 straps, and the flip-flops
-coloured by unit (output stage and packet FIFO in blue, header FIFO orange,
-admission green, lookup yellow, crossbar red; other logic grey).
+The picture (`make picture`) shows the final database of run `runK`, the
+release build: the 14 SRAMs on the south edge (dark), the M7 straps, and
+the flip-flops coloured by unit (output stage and packet FIFO in blue,
+header FIFO orange, admission green, lookup yellow, crossbar red; other
+logic grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
-does not modify. Only SIGNOFF PASS is signed off. **Run `runG` is signed
-off**: one `make signoff` from a clean clone of eea0948 built it from
-synthesis to GDS and views, and its sign-off ended SIGNOFF PASS with 28
-checks passed (lock, frozen, antenna, rebuilt, levels and record had
-nothing to judge; lock because a clean clone has no locked copy beside it)
-and an empty pending list. Every own check passed on the same database.
-
-**The flow at this commit has not been built from a clean clone.** A
-second clean build of eea0948's flow inputs did not reproduce `runG`'s
-pass (hold at FF at -3.27 ps), and of two clean builds of the next flow,
-`runH` (12 threads) ended `signoff run --release` with SIGNOFF FAIL on two
-hold endpoints (-6.4 ps at FF) behind a clock buffer added after routing,
-with 711 router violations left by its post-route route (record of `runH`,
-`runs/route_run7.rst`). The tree stage and the post-route stage were
-changed for those causes (see Status). `runJ`, a trial of the changed flow
-from `runH`'s saved placement, not a release, ended `signoff run` with SIGNOFF PASS, 29 checks passed, +8.56 ps of
-setup at SS and +3.38 ps of hold at FF, its worst (record
-`runs/route_run8.rst`). Release 1.1 has not been made.
+does not modify. Only SIGNOFF PASS is signed off. **Release 1.1 (commit
+bf784dc) is not signed off**: two clean clones of it were built side by
+side, `runK` at 12 threads and `runL` at 8, and only `runK` passed.
+`signoff run signoff/ruse_ish.toml --release` on `runK`, from the working
+checkout with the locked limits beside it, ended SIGNOFF PASS with 30
+checks passed, the lock check among them, and every own check passed on
+it. `runL` stopped in its post-route stage (FLW-0950): after the four
+rounds allowed, 4 hold endpoints at FF (-1.06 ps) and 1 at SS (-0.69 ps)
+were under the 2 ps exit margin, so it has no final database and no
+sign-off. No fix has been made (record `runs/release_1_1.rst`).
 
 ## Targets and results
 
-The table gives each target against run `runG`, the last signed-off run,
-built from eea0948's flow, and its `signoff run --record`
-(runs/signoff.csv). `runG` was built by `make signoff
-FLOW_THREADS=12 NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of
-eea0948 on an empty `build/`, in 3 h 37 min. The run record is
-`runs/route_run6.rst`. Paths that touch an SRAM rest on the SRAMs'
-typical-only timing views and are estimates.
+The table gives each target against run `runK`, the release build of
+release 1.1: `make all FLOW_THREADS=12 NUM_CORES=12` in a clean clone of
+bf784dc on an empty `build/`, in 3 h 13 min, then `signoff run
+signoff/ruse_ish.toml --record -j 12` (which wrote runs/signoff.csv) and
+`signoff run signoff/ruse_ish.toml --release -j 12` from the working
+checkout with `build/` linked to it. Both sign-off runs gave the same
+figures. The run record is `runs/release_1_1.rst`. Paths that touch an
+SRAM rest on the SRAMs' typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runG, eea0948, sign-off |
-| Header width and SRAMs | 96 to 160 columns | 96 columns, 12 field-map and 2 profile SRAMs | RTL 87ddab7 |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +9.1 ps, passes | runG, eea0948, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | +3.3 ps at SS, +5.6 ps at TT, +0.07 ps at FF, passes | runG, eea0948, sign-off |
-| Output hold | >= 0 | +21.9 ps at FF, passes | runG, eea0948, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 35.8 ps at SS, 25.4 ps at TT, 22.5 ps at FF, passes | runG, eea0948, sign-off |
-| Clock slew at TT | <= 60 ps | 52.2 ps, passes | runG, eea0948, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 281 ps worst at SS, capacitance 17.4 of 23.0 fF at FF, passes | runG, eea0948, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.74% (17.2 mV), VSS 2.55% (16.0 mV), estimates, passes | runG, eea0948, sign-off |
-| Power, workload | -- | 84.8 mW (estimate) | runG, eea0948, sign-off |
-| Detailed routing | no violation | 0, passes | runG, eea0948, sign-off |
-| DRC | no class beyond a stock block's | 0 in the 88 windows drawn, passes | runG, eea0948, sign-off |
-| LVS | clean | no short, no open, no shape missing from the GDS: passes | runG, eea0948, sign-off |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | bench, 87ddab7 |
-| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | bench, 87ddab7 |
-| Cells | about 50,000 | 66,697 standard cells, 6,653 of them hold buffers and delay cells | runG, eea0948 |
-| Starting utilization | 46% | 46.1% of the frozen core | runG floorplan |
-| SLVT share of cells | <= 35% | 2.20% (`make check-slvt`) | runG, eea0948 |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runG, eea0948 |
-| M6 tracks lost to the grid | <= 15% | 8.65% | runG, eea0948 |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runG, eea0948 |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runG, eea0948 |
-| Coverage, lines and branches | >= 90% | 100% of lines, 99.0% of branches | sign-off of runG |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | sign-off of runG |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runK, bf784dc, sign-off |
+| Header width and SRAMs | 96 to 160 columns | 96 columns (`HEADER_COLUMNS` = 96), 12 field-map and 2 profile SRAMs in the routed netlist | runK, bf784dc |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +8.56 ps, passes (+189.4 ps at TT, +249.6 ps at FF) | runK, bf784dc, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +8.55 ps at SS, +4.90 ps at TT, +3.38 ps at FF, both modes, passes | runK, bf784dc, sign-off |
+| Output hold | >= 0 | +60.8 ps at SS, +37.5 ps at TT, +22.7 ps at FF, passes | runK, bf784dc, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 32.8 ps at SS, 24.2 ps at TT, 24.9 ps at FF, passes | runK, bf784dc, sign-off |
+| Clock slew at TT | <= 60 ps | 35.2 ps, passes | runK, bf784dc, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 276 ps worst at SS, capacitance 18.5 of 23.0 fF at FF, passes | runK, bf784dc, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.71% (17.1 mV), VSS 2.57% (16.2 mV), estimates, passes | runK, bf784dc, sign-off |
+| Power, workload | -- | 84.77 mW (estimate): SRAMs 74.83, logic 9.94 (clock 2.71, registers 3.27, combinational 3.96); leakage 2.78 of the total | runK, bf784dc, sign-off |
+| Detailed routing | no violation | 0 after the first route, 0 after each of the two post-route routes, 0 at sign-off | runK, bf784dc, flow and sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers in each of three draws of 88 windows (171 of 440 windows in all), passes | runK, bf784dc, sign-off and `--seed 2`, `--seed 3` |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runK, bf784dc, sign-off |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | runK, bf784dc, sign-off (bench) |
+| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runK, bf784dc, sign-off (bench) |
+| Cells | about 50,000 | 63,995 standard cells, 3,863 of them hold buffers and delay cells | runK, bf784dc |
+| Starting utilization | 46% | 46.1% of the frozen core (17,736 of 38,466 um2) | runK, bf784dc, floorplan |
+| SLVT share of cells | <= 35% | 2.26%, 1,444 of 63,995 (`make check-slvt`) | runK, bf784dc |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runK, bf784dc |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runK, bf784dc |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runK, bf784dc |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runK, bf784dc |
+| Coverage, lines and branches | >= 90% | 100% of lines (453 of 453), 99.0% of branches (202 of 204) | runK, bf784dc, sign-off |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | runK, bf784dc, sign-off |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, and, on `runG`'s routed design
-(eea0948's flow), detailed routing, DRC, LVS, setup and hold at every
-corner, output hold, port skew, clock and data slew, IR drop, and the
-hand-off views with a check for each.
+scan chains ordered by clock branch, and, on `runK`'s routed design
+(release 1.1, bf784dc), detailed routing, DRC, LVS, setup and hold at
+every corner in both modes, output hold, port skew, clock and data slew,
+IR drop, and the hand-off views with a check for each. The pending list
+(`signoff/pending`) is empty. Open: a second clean build that passes, and
+so release 1.1 (`runL` stopped on hold after four post-route rounds).
 
-Open at this commit: two clean builds of this flow and their sign-off,
-and so release 1.1. The pending list (`signoff/pending`) is empty: its one
-row, `runH`'s hold misses, has nothing failing under it in `runJ`.
+Margins of `runK` to know: hold at FF passes by +3.38 ps, on the input
+path `res_meta[122]` to `u_lookup.meta_e0[122]`, and setup at SS by
++8.56 ps, on `u_lookup.u_bridge.request_macro[4]` to
+`u_lookup.u_bridge.ack_payload_core[25]`. The DRC deck ran on 171 of the
+die's 440 windows over three draws; the other 269 were not checked.
 
-Margins of `runG` to know: hold at FF passes by +0.07 ps, on the input path
-`pkt_in_tlast` to `u_packet_fifo.g_input[7].g_last.group_last`, and setup
-at SS by +9.1 ps. The DRC deck ran on 88 of the die's 440 windows, as
-sign-off draws them; the other windows of `runG` were not checked.
-
-What the flow at this commit does after placement, and what the trial
-`runJ` showed (record `runs/route_run8.rst`; `runJ` ran from `runH`'s
-saved placement, stage by stage, on this host, and is not a release):
+What the flow does after placement (records `runs/route_run8.rst` and
+`runs/release_1_1.rst`):
 
 * The tree stage meets clock slew before the port registers are balanced
   and hold is repaired: every register over 35 ps (slow corner, placement
   estimate) gets a leaf buffer, in clusters of at most 12 within 30 um, in
   passes until none is over; clusters with port registers are fed beside
   their leaf's driver (`flow/cts_finish.tcl`, `flow/route_clock_slew.tcl`).
-  On `runH`'s placement that was 103 buffers, and the port registers lay
+  In both release builds that was 103 buffers, and the port registers lay
   from -26.9 to +33.6 ps of the mean after balancing.
 * The first route and every later route stop the flow on any router
   violation (`flow/route_detail_check.tcl`, `flow/route_eco.tcl`). The
   tree's non-default rules take the layer spacing on M1 to M3, where clock
   nets only reach their pins, so that a router in a later session judges
-  the first route's pin-access vias as the first did; in `runH` those vias
-  gave most of the 711 markers.
+  the first route's pin-access vias as the first did.
 * The post-route stage works in rounds (`flow/route_eco.tcl`,
   `flow/route_eco_extract.tcl`): it extracts and times each route at SS,
   TT and FF in a second session, adds a clock buffer only where a clock pin
@@ -120,14 +111,15 @@ saved placement, stage by stage, on this host, and is not a release):
   delay cells in front of endpoints under 5 ps of hold, routes the whole
   block again from its guides, and stops when every endpoint is at or
   over 2 ps of setup and hold at the three corners, or with an error after
-  four rounds. In `runJ` it added no clock buffer, 384 and then 107 delay
-  cells, and its two routes ended with no violation; after the second
-  round the worst slacks were +8.56 ps of setup at SS and +9.86, +7.50 and
-  +4.27 ps of hold at SS, TT and FF. The incremental route of the changed
-  nets alone (`ROUTE_ECO_ROUTE=incremental`) stood at 295 markers in
+  four rounds. `runK` met that in two rounds (384 and 107 delay cells);
+  `runL` did not meet it in four (502, 88, 28 and 30), each route from the
+  guides moving a few FF and SS hold endpoints under the margin again. No
+  route of either build ended with a violation.
+  The incremental route of the changed nets alone
+  (`ROUTE_ECO_ROUTE=incremental`) stood at 295 markers in the trial
   `runJ`'s first round, and why was not found.
 * The final stage swaps thresholds for what is left (`flow/final_eco.tcl`)
-  and stops if setup or hold is under 1 ps.
+  and stops if setup or hold is under 1 ps; in `runK` it kept no swap.
 
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
@@ -139,26 +131,80 @@ flip-flops may stand under them (record of `runG`, sections 1 and 2).
 obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
-and `make views-check-demo` shows each check failing on a damaged copy. On
-`runG` every view check passes (SPEF 67,931 nets). The integration notes
-(doc/integration.rst) give the outline, pins, supplies, clocks, budgets,
-scan chains and views for the chip.
+and `make views-check-demo` shows each check failing on a damaged copy. The
+views of record are `runK`'s, written by its `make all`; every view check
+passed on them (SPEF 65,226 nets) and every check failed on its damaged
+copy. The integration notes (doc/integration.rst) give the outline, pins,
+supplies, clocks, budgets, scan chains and views for the chip.
 
 ## Release 1.1
 
-Release 1.1 has not been made. The trial `runJ` of this commit's flow
-passed sign-off (Status), but it reused `runH`'s placement and ran from
-several commits, so it is not a release; the two clean builds of one
-commit and `signoff run --release` on the 12-thread build are still to
-come. Release 1.1 is to be a commit whose flow passes sign-off, with at least +1 ps of setup and hold at every corner, in two
-clean builds at different thread counts, and `signoff run --release` on
-the 12-thread build. `runG`'s pass (eea0948) was not reproduced by a second
-build of the same flow inputs, so the flow was changed (Status), and
-neither of the two builds of the next flow, `runH` and `runI`, gave a
-passing sign-off (record of `runH`, `runs/route_run7.rst`). `signoff run --release -j 12` on `runH`'s
-database, from the working checkout with the lock beside it, ended
-SIGNOFF FAIL with 29 checks passed and `slack` failed; frozen, antenna,
-rebuilt and levels had nothing to judge.
+Release 1.1 is commit bf784dc, and it is **not signed off**, because the
+second build failed. Two clean clones of
+it, each on an empty build folder, were built side by side from synthesis
+to GDS and views on one host, started together: `runK` at 12 threads
+(`make all FLOW_THREADS=12 NUM_CORES=12`, 3 h 13 min) and `runL` at 8
+(stopped with FLW-0950 after 6 h 11 min). Neither was restarted or moved
+to another commit.
+
+* **Verdict.** `signoff run signoff/ruse_ish.toml --release -j 12 --out
+  build/signoff/release`, from the working checkout with `build/` linked
+  to `runK` and the locked limits beside it: **SIGNOFF PASS, 30 checks
+  passed**, lock and record among them. Frozen, antenna, rebuilt and
+  levels had nothing to judge: the configuration freezes nothing, ASAP7
+  has no antenna rules here, no rebuilt view is listed, and no macro is a
+  hardened block. The release run cannot write the record, so
+  runs/signoff.csv was written by the full run before it (`signoff run
+  signoff/ruse_ish.toml --record -j 12`, SIGNOFF PASS, 29 passed, record
+  not applicable), on the same database, and the release run compared its
+  figures with it.
+* **Second build.** `runL` stopped in the post-route stage with
+  FLW-0950 (hold under the 2 ps exit margin after four rounds: -1.06 ps at
+  FF on 4 endpoints, -0.69 ps at SS on 1); it has no final stage, views or
+  sign-off. Its figures up to that point are in the run record.
+* **Both builds**, worst sign-off slacks in both modes: `runK` setup
+  +8.56 ps at SS, hold +8.55 / +4.90 / +3.38 ps at SS / TT / FF; `runL`
+  none (no sign-off; its flow's last timing is above).
+* **Worst paths of `runK`** (start to end): setup at SS
+  `u_lookup.u_bridge.request_macro[4]` to
+  `u_lookup.u_bridge.ack_payload_core[25]`; setup at TT and FF
+  `pkt_in_tvalid` to `u_packet_fifo.g_input[7].u_input_gate.u_icg/ENA`
+  (+189.4, +249.6 ps); hold at SS `pkt_in_tdata[174]` to
+  `u_packet_fifo.g_input[2].group_data[46]`, at TT `pkt_in_tdata[372]` to
+  `u_packet_fifo.g_input[5].group_data[52]`, at FF `res_meta[122]` to
+  `u_lookup.meta_e0[122]`.
+* **Hold cells:** 3,863 hold buffers and delay cells in `runK` (2,807 from
+  the tree stage, 565 at global route, 384 and 107 after routing);
+  4,011 in `runL` when it stopped.
+* **Router violations** at each route stage: `runK` 0 after the first
+  route, 0 after each of the two post-route routes, 0 at sign-off; `runL`
+  0 after the first route and after each of its four post-route routes.
+* **Power** of `runK` (workload, SS, estimate): 84.77 mW, of which the
+  SRAMs 74.83 mW and the logic 9.94 mW (clock network 2.71, registers
+  3.27, combinational 3.96); leakage 2.78 mW of the total.
+* **Own checks** on `runK`: scan shift through 16 of 16 chains, four-state
+  and reset tree checks with their planted faults, layout checks (track
+  share, SLVT share, GDS layers, port skew) with their damaged inputs, the
+  track-share and GDS-layer reports, the view checks and their damaged
+  views, and the layout picture: all passed.
+* **DRC draws:** sign-off's default draw and `--only drc --seed 2` and
+  `--seed 3`, 88 windows each, 171 of the 440 windows in all, found no
+  judged marker (`make drc-windows` lists the windows and markers of a
+  draw).
+* **Not run:** the other 269 DRC windows; `runL`'s final stage, views,
+  sign-off and own checks; a fix for `runL`'s miss and a new pair of
+  builds. FLW-0950 was seen to fire in `runL`; FLW-0969 and FLW-0957 have
+  not been seen to fire.
+
+`runG`'s pass (eea0948) was not reproduced by a second build of the same
+flow inputs (hold at FF -3.27 ps), and neither build of the next flow,
+`runH` and `runI`, passed (record `runs/route_run7.rst`). Since then the
+tree stage buffers every clock net over 35 ps before hold repair, the
+tree's rules take the layer spacing on M1 to M3, every route stops the
+flow on a router violation, and the post-route stage closes in rounds
+with routes from the guides (Status). Those changes were tried on
+`runH`'s placement as `runJ` (record `runs/route_run8.rst`), and release
+1.1 is the first clean build of them; `runK` repeats `runJ`'s figures.
 
 ## Release 1.0
 
@@ -201,7 +247,9 @@ Other targets: `make sim` (bench), `make lint`, `make fourstate`,
 reports in `runs/`), `make scan-shift` (scan shift through every chain,
 `SCAN_ODB` names the database), `make signoff` (the sign-off command and
 every own check; `SIGNOFF_ARGS=--record` writes runs/signoff.csv),
-`make picture`.
+`make picture`, `make drc-windows DRC_DIR=...` and `make drc-windows-demo`
+(the windows and markers of one sign-off DRC draw, and the listing failing
+on an unreadable marker line).
 
 Required tools, all on the build machine: `signoff` (the sign-off command,
 which judges every result here), OpenROAD with OpenROAD-flow-scripts
