@@ -151,24 +151,33 @@ export SKIP_REPORT_METRICS          = 1
 # keep-outs of the router are removed there in either case.
 ROUTE_ECO ?= 1
 export ROUTE_ECO
-# Rounds of the post-route stage (flow/route_eco.tcl): delay cells go in
-# front of endpoints under ROUTE_ECO_HOLD_MARGIN_PS of hold (ps, routed
-# parasitics, slow and fast corners), the block is routed again, and
-# the new wires are extracted and timed at SS, TT and FF. The stage ends once
-# every endpoint is at or over the exit margins at all three, and stops with
-# an error after ROUTE_ECO_ROUNDS rounds otherwise. The exit margins leave
-# room for the difference to sign-off, which was 0.01 ps on runH. Clock pins
-# over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a buffer, routed and
-# extracted before any hold repair. A route that stops on an untouched pin
-# without access point is run again with that pin's net unrouted, up to
-# ROUTE_ECO_MAX_ATTEMPTS. Signal nets that the router's markers name after
-# a route are routed again, up to ROUTE_ECO_MARKER_ATTEMPTS times; should
-# markers still stand, the whole block is routed again from its guides
-# (ROUTE_ECO_FULL_REROUTE), and a route that still ends with a router
-# violation stops the stage.
-export ROUTE_ECO_HOLD_MARGIN_PS = 5.0
+# Rounds of the post-route stage (flow/route_eco.tcl): threshold swaps
+# repair setup, and delay cells go in front of endpoints, to the exit
+# margins plus what one route moves an endpoint that the round did not
+# touch (ps, routed parasitics, slow and fast corners). The block is then
+# routed again, and the new wires are extracted and timed at SS, TT and FF.
+# The stage ends once every endpoint is at or over the exit margins at all
+# three, and stops with an error after ROUTE_ECO_ROUNDS rounds otherwise.
+# The movement allowed starts at ROUTE_ECO_MOVE_*_PS, the largest change
+# that runL's routes from the guides gave a near-critical endpoint (hold
+# at SS from +6.38 to -0.69 ps, setup at SS from +4.91 to -0.64 ps), and
+# rises to the 99.9th percentile that the stage measures between its own
+# routes where that is larger. A delay cell needs setup room for its own
+# delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in the SS Liberty at 20 ps
+# input slew, 28 to 39 ps for 1.4 to 2.9 fF), on top of the setup margin.
+# Clock pins over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a
+# buffer, routed and extracted before any hold repair. A route that stops on
+# an untouched pin without access point is run again with that pin's net
+# unrouted, up to ROUTE_ECO_MAX_ATTEMPTS. Signal nets that the router's
+# markers name after a route are routed again, up to
+# ROUTE_ECO_MARKER_ATTEMPTS times; should markers still stand, the whole
+# block is routed again from its guides (ROUTE_ECO_FULL_REROUTE), and a
+# route that still ends with a router violation stops the stage.
 export ROUTE_ECO_EXIT_HOLD_PS   = 2.0
 export ROUTE_ECO_EXIT_SETUP_PS  = 2.0
+export ROUTE_ECO_MOVE_HOLD_PS   = 7.1
+export ROUTE_ECO_MOVE_SETUP_PS  = 5.6
+export ROUTE_ECO_DELAY_CELL_PS  = 32.0
 export ROUTE_ECO_ROUNDS         = 4
 export ROUTE_ECO_CLOCK_SLEW_PS  = 50
 export ROUTE_ECO_MAX_ATTEMPTS   = 12

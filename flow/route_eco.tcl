@@ -24,10 +24,16 @@ source [file join $flow_dir route_stack_keepout.tcl]
 source [file join $flow_dir route_clock_slew.tcl]
 source [file join $flow_dir port_registers.tcl]
 
-set repair_margin_ps $::env(ROUTE_ECO_HOLD_MARGIN_PS)
 set exit_hold_ps     $::env(ROUTE_ECO_EXIT_HOLD_PS)
 set exit_setup_ps    $::env(ROUTE_ECO_EXIT_SETUP_PS)
 set max_rounds       $::env(ROUTE_ECO_ROUNDS)
+
+# Repair margins are the exit margins plus what one route may move an
+# endpoint that the round did not touch. The configured movement holds until
+# the stage has measured it between two of its own routes; the larger of the
+# two is taken from then on.
+set ::move_hold_ps  $::env(ROUTE_ECO_MOVE_HOLD_PS)
+set ::move_setup_ps $::env(ROUTE_ECO_MOVE_SETUP_PS)
 
 # ------------------------------------------------------------------------------
 # Extraction and timing of a routed database
@@ -38,49 +44,90 @@ set max_rounds       $::env(ROUTE_ECO_ROUNDS)
 # as a dict: worst {corner side} slack, misses {side corner} {pin slack ...},
 # clock_slew {pin slew ...}.
 proc eco_check { odb_name label } {
-  set spef    $::env(RESULTS_DIR)/5_3_eco_$label.spef
-  set summary $::env(REPORTS_DIR)/5_3_eco_$label.timing
-  set log     $::env(LOG_DIR)/5_3_route_eco_extract_$label.log
-  file delete $spef $summary
-  set ::env(ROUTE_ECO_ODB)     $odb_name
-  set ::env(ROUTE_ECO_SPEF)    $spef
-  set ::env(ROUTE_ECO_SUMMARY) $summary
-  set script [file join $::flow_dir route_eco_extract.tcl]
+  set spef      $::env(RESULTS_DIR)/5_3_eco_$label.spef
+  set summary   $::env(REPORTS_DIR)/5_3_eco_$label.timing
+  set endpoints $::env(REPORTS_DIR)/5_3_eco_$label.endpoints
+  set script    [file join $::flow_dir route_eco_extract.tcl]
+  file delete $spef
+  foreach corner {slow typical fast} {
+    file delete $summary.$corner $endpoints.$corner
+  }
+  set ::env(ROUTE_ECO_ODB)       $odb_name
+  set ::env(ROUTE_ECO_SPEF)      $spef
+  set ::env(ROUTE_ECO_SUMMARY)   $summary
+  set ::env(ROUTE_ECO_ENDPOINTS) $endpoints
+
+  # Extraction, then the three corners side by side
+  set ::env(ROUTE_ECO_CORNER) ""
+  set log $::env(LOG_DIR)/5_3_route_eco_extract_$label.log
   if { [catch { exec [info nameofexecutable] -no_init -threads $::env(NUM_CORES) \
                   -exit $script >& $log } message] } {
     utl::error FLW 997 "The extraction session failed ($log): $message"
   }
-  if { ![file exists $spef] || ![file exists $summary] } {
-    utl::error FLW 998 "The extraction session wrote no SPEF or timing summary ($log)."
+  if { ![file exists $spef] } {
+    utl::error FLW 998 "The extraction session wrote no SPEF ($log)."
+  }
+  set threads [expr {max(1, $::env(NUM_CORES) / 3)}]
+  set jobs {}
+  foreach corner {slow typical fast} {
+    set corner_log $::env(LOG_DIR)/5_3_route_eco_time_${label}_$corner.log
+    lappend jobs "ROUTE_ECO_CORNER=$corner [info nameofexecutable] -no_init -threads $threads -exit $script > $corner_log 2>&1 & pids=\"\$pids \$!\""
+  }
+  set command "pids=''; [join $jobs {; }]; status=0; for pid in \$pids; do wait \$pid || status=1; done; exit \$status"
+  if { [catch { exec bash -c $command } message] } {
+    utl::error FLW 884 "A timing session failed ($::env(LOG_DIR)/5_3_route_eco_time_${label}_*.log): $message"
+  }
+  unset ::env(ROUTE_ECO_CORNER)
+  foreach corner {slow typical fast} {
+    if { ![file exists $summary.$corner] || ![file exists $endpoints.$corner] } {
+      utl::error FLW 883 "The timing session at $corner wrote no summary or endpoint list."
+    }
   }
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
   set ::eco_last_spef $spef
-  set result [dict create worst {} misses {} clock_slew {}]
+  set result [dict create worst {} misses {} clock_slew {} endpoints {}]
+  set slacks [dict create]
+  foreach file_corner {slow typical fast} {
+    set in [open $endpoints.$file_corner]
+    while { [gets $in line] >= 0 } {
+      if { [scan $line "%s %s %s %f" corner side pin slack] != 4 } {
+        utl::error FLW 898 "Unparsed line in $endpoints.$file_corner: $line"
+      }
+      dict set slacks [list $corner $side] $pin $slack
+    }
+    close $in
+  }
+  if { [dict size $slacks] != 6 } {
+    utl::error FLW 897 "The endpoint list $endpoints lacks a corner: [dict keys $slacks]"
+  }
+  dict set result endpoints $slacks
   set misses [dict create]
-  set in [open $summary]
-  while { [gets $in line] >= 0 } {
-    set kind [lindex $line 0]
-    switch $kind {
-      worst {
-        lassign $line kind corner side slack
-        dict set result worst [list $corner $side] $slack
-      }
-      setup - hold {
-        lassign $line side corner pin slack
-        dict lappend misses [list $side $corner] $pin $slack
-      }
-      clock_slew {
-        lassign $line kind pin slew
-        dict lappend result clock_slew $pin $slew
-      }
-      default {
-        utl::error FLW 957 "Unparsed line in $summary: $line"
+  foreach file_corner {slow typical fast} {
+    set in [open $summary.$file_corner]
+    while { [gets $in line] >= 0 } {
+      set kind [lindex $line 0]
+      switch $kind {
+        worst {
+          lassign $line kind corner side slack
+          dict set result worst [list $corner $side] $slack
+        }
+        setup - hold {
+          lassign $line side corner pin slack
+          dict lappend misses [list $side $corner] $pin $slack
+        }
+        clock_slew {
+          lassign $line kind pin slew
+          dict lappend result clock_slew $pin $slew
+        }
+        default {
+          utl::error FLW 957 "Unparsed line in $summary.$file_corner: $line"
+        }
       }
     }
+    close $in
   }
-  close $in
   dict set result misses $misses
   if { [dict size [dict get $result worst]] != 6 } {
     utl::error FLW 958 "The timing summary $summary lacks a corner: [dict get $result worst]"
@@ -118,6 +165,57 @@ proc eco_closed { result } {
 }
 
 # ------------------------------------------------------------------------------
+# Movement between two routes
+# ------------------------------------------------------------------------------
+
+proc eco_percentile { sorted fraction } {
+  set index [expr {max(0, int(ceil($fraction * [llength $sorted])) - 1)}]
+  return [lindex $sorted $index]
+}
+
+# Change of each endpoint's slack from one route to the next, at each corner
+# and side, apart for the endpoints in the fan-out of a changed cell. Logs
+# the median, 99th and 99.9th percentile and maximum of its size, and the
+# largest loss, and returns the 99.9th percentile of the untouched ones.
+proc eco_movement { before after changed label } {
+  set measured [dict create]
+  foreach key [dict keys [dict get $after endpoints]] {
+    lassign $key corner side
+    set old_slacks [dict get $before endpoints $key]
+    set deltas(untouched) {}
+    set deltas(changed) {}
+    dict for {pin slack} [dict get $after endpoints $key] {
+      if { ![dict exists $old_slacks $pin] } {
+        continue
+      }
+      set delta [expr {$slack - [dict get $old_slacks $pin]}]
+      if { [dict exists $changed $pin] } {
+        lappend deltas(changed) $delta
+      } else {
+        lappend deltas(untouched) $delta
+      }
+    }
+    foreach class {untouched changed} {
+      set count [llength $deltas($class)]
+      if { $count == 0 } {
+        utl::info FLW 894 "Movement $label, $corner $side, $class: no endpoints."
+        continue
+      }
+      set sizes [lsort -real [lmap delta $deltas($class) { expr {abs($delta)} }]]
+      set loss [expr {-min(0.0, [tcl::mathfunc::min {*}$deltas($class)])}]
+      utl::info FLW 893 [format "Movement %s, %s %s, %s: %d endpoints, |change| median %.2f, p99 %.2f, p99.9 %.2f, max %.2f ps; largest loss %.2f ps." \
+                           $label $corner $side $class $count [eco_percentile $sizes 0.5] \
+                           [eco_percentile $sizes 0.99] [eco_percentile $sizes 0.999] \
+                           [lindex $sizes end] $loss]
+      if { $class eq "untouched" } {
+        dict set measured $key [eco_percentile $sizes 0.999]
+      }
+    }
+  }
+  return $measured
+}
+
+# ------------------------------------------------------------------------------
 # Cells and nets that a round changes
 # ------------------------------------------------------------------------------
 
@@ -130,6 +228,22 @@ proc cell_snapshot { block } {
     dict set cells [$inst getName] [list $footprint {*}[$inst getLocation]]
   }
   return $cells
+}
+
+proc eco_slvt_share { block } {
+  set slvt 0
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] ne "CORE" } {
+      continue
+    }
+    incr total
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  return [format "%d of %d (%.2f%%)" $slvt $total [expr {100.0 * $slvt / max(1, $total)}]]
 }
 
 proc hold_cell_count { block } {
@@ -154,6 +268,33 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
     }
   }
   utl::info FLW 986 "Round $round: cells added or changed: [llength $changed_cells]."
+
+  # Endpoints in the fan-out of a changed cell, or of a driver whose load it
+  # changed, for the movement figures
+  set driver_pins [dict create]
+  foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      foreach net_iterm [$net getITerms] {
+        if { [$net_iterm isOutputSignal] } {
+          dict set driver_pins [[$net_iterm getInst] getName]/[[$net_iterm getMTerm] getName] 1
+        }
+      }
+    }
+  }
+  set ::eco_changed_endpoints [dict create]
+  if { [dict size $driver_pins] > 0 } {
+    foreach endpoint [get_fanout -from [get_pins [dict keys $driver_pins]] -endpoints_only -flat] {
+      dict set ::eco_changed_endpoints [get_full_name $endpoint] 1
+    }
+  }
+  set out [open $::env(REPORTS_DIR)/5_3_eco_round$round.changed w]
+  puts $out [join [dict keys $::eco_changed_endpoints] \n]
+  close $out
+  utl::info FLW 890 "Round $round: [dict size $::eco_changed_endpoints] endpoints in the fan-out of the changed cells."
   if { [llength $changed_cells] == 0 && [dict size $changed_nets] == 0 } {
     foreach inst $fixed_cells {
       $inst setPlacementStatus PLACED
@@ -379,14 +520,39 @@ proc eco_lock_cells { block } {
 # Stock hold repair splits the driver's loads, and on a QN that feeds both the
 # next SI and setup-critical logic it kept adding buffers that changed
 # nothing. Here a delay cell goes in front of each failing pin alone, where
-# the setup slack of that pin can take it. Returns the count of cells added.
+# the setup slack of that pin can take it: the cell's own delay at SS plus
+# the setup exit margin and the setup movement. Where the pin has no room,
+# the cell goes on the short path's own branch, at the last input pin back
+# along that path whose setup slack can take it, so that the long path into
+# the endpoint is not delayed.
+
+proc eco_branch_pin { pin reserve_ps } {
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 \
+                          -endpoint_path_count 1] 0]
+  if { $path_end eq "" } {
+    return ""
+  }
+  # The points run from the startpoint to the endpoint, without the clock path
+  set path_pins [lmap point [get_property $path_end points] { get_property $point pin }]
+  for { set index [expr {[llength $path_pins] - 2}] } { $index > 0 } { incr index -1 } {
+    set candidate [lindex $path_pins $index]
+    if { [$candidate is_top_level_port] || [get_property $candidate direction] ne "input" } {
+      continue
+    }
+    if { [get_property $candidate slack_max] >= $reserve_ps } {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 set ::eco_hold_added 0
 set ::eco_hold_skipped [dict create]
-proc eco_hold_repair { block changed_nets_name margin_ps } {
+set ::eco_hold_branches [dict create]
+proc eco_hold_repair { block changed_nets_name margin_ps reserve_ps } {
   upvar $changed_nets_name changed_nets
   set hold_cell HB1xp67_ASAP7_75t_L
   unset_dont_use [get_lib_cells */$hold_cell]
-  set setup_reserve_ps 40.0
   set inserted 0
   # The delay cells' own short nets are timed on the placement estimate
   # until they are routed, so a few passes follow each other here; the next
@@ -400,15 +566,11 @@ proc eco_hold_repair { block changed_nets_name margin_ps } {
     set seen [dict create]
     foreach pin $failing_pins {
       set pin_name [get_full_name $pin]
-      if { [dict exists $::eco_hold_skipped $pin_name] || [dict exists $seen $pin_name] } {
+      if { [dict exists $seen $pin_name] } {
         continue
       }
       dict set seen $pin_name 1
       set setup_slack [get_property $pin slack_max]
-      if { $setup_slack < $setup_reserve_ps } {
-        dict set ::eco_hold_skipped $pin_name $setup_slack
-        continue
-      }
 
       # An output port gets its delay cell on the net from the port buffer
       if { [$pin is_top_level_port] } {
@@ -420,7 +582,7 @@ proc eco_hold_repair { block changed_nets_name margin_ps } {
             set driver $iterm
           }
         }
-        if { $driver eq "" } {
+        if { $driver eq "" || $setup_slack < $reserve_ps } {
           dict set ::eco_hold_skipped $pin_name $setup_slack
           continue
         }
@@ -434,16 +596,32 @@ proc eco_hold_repair { block changed_nets_name margin_ps } {
         continue
       }
 
-      set iterm [sta::sta_to_db_pin $pin]
+      set target $pin
+      if { $setup_slack < $reserve_ps } {
+        set target [eco_branch_pin $pin $reserve_ps]
+        if { $target eq "" } {
+          dict set ::eco_hold_skipped $pin_name $setup_slack
+          continue
+        }
+        set target_name [get_full_name $target]
+        if { [dict exists $seen $target_name] } {
+          continue
+        }
+        dict set seen $target_name 1
+        dict lappend ::eco_hold_branches $pin_name $target_name
+        utl::info FLW 891 [format "No room at %s (setup %.1f ps): delay cell at %s (setup %.1f ps)." \
+                             $pin_name $setup_slack $target_name [get_property $target slack_max]]
+      }
+      set iterm [sta::sta_to_db_pin $target]
       if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
-        utl::warn FLW 988 "No database pin for $pin_name."
+        utl::warn FLW 988 "No database pin for [get_full_name $target]."
         dict set ::eco_hold_skipped $pin_name $setup_slack
         continue
       }
       set old_net [$iterm getNet]
       lassign [$iterm getAvgXY] found x y
       incr ::eco_hold_added
-      insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] \
+      insert_buffer -buffer_cell $hold_cell -load_pins [list $target] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_$::eco_hold_added -net_name eco_hold_net_$::eco_hold_added
       dict set changed_nets [$old_net getName] 1
@@ -493,11 +671,17 @@ utl::info FLW 992 "Clock sink buffers added after routing: [llength $clock_buffe
 
 set round 0
 set delay_cells {}
+set previous $result
 while { ![eco_closed $result] } {
   incr round
   if { $round > $max_rounds } {
     break
   }
+  set setup_margin_ps  [expr {$exit_setup_ps + $::move_setup_ps}]
+  set hold_margin_ps   [expr {$exit_hold_ps + $::move_hold_ps}]
+  set delay_reserve_ps [expr {$::env(ROUTE_ECO_DELAY_CELL_PS) + $setup_margin_ps}]
+  utl::info FLW 889 [format "Round %d: setup repaired to %.2f ps, hold to %.2f ps; delay cells only where setup is %.2f ps or more." \
+                       $round $setup_margin_ps $hold_margin_ps $delay_reserve_ps]
   set cells_before [cell_snapshot $block]
   # The global router follows every cell change from here on. Without it,
   # its database callback crashed in the first swap (signal 11 in
@@ -507,7 +691,9 @@ while { ![eco_closed $result] } {
   set changed_nets [dict create]
 
   # Setup by threshold swap: LVT and SLVT cells share footprint and pins
-  repair_timing -setup -sequence vt_swap -setup_margin $exit_setup_ps -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin_ps -repair_tns 100 -skip_last_gasp
+  utl::info FLW 888 [format "Round %d: worst setup after the swaps %.2f ps; SLVT cells %s." $round \
+                       [sta::time_sta_ui [sta::worst_slack_cmd max]] [eco_slvt_share $block]]
 
   if { $round == 1 } {
     # Slew and capacitance. The resizer cannot take the routed parasitics
@@ -521,7 +707,7 @@ while { ![eco_closed $result] } {
     }
   }
 
-  set inserted [eco_hold_repair $block changed_nets $repair_margin_ps]
+  set inserted [eco_hold_repair $block changed_nets $hold_margin_ps $delay_reserve_ps]
   lappend delay_cells $inserted
   utl::info FLW 980 "Round $round: $inserted delay cells."
   if { [eco_place_and_route $block $cells_before $fixed_cells changed_nets $round] == 0 } {
@@ -531,12 +717,44 @@ while { ![eco_closed $result] } {
   }
   write_db $::env(RESULTS_DIR)/5_3_eco_round$round.odb
   set result [eco_check 5_3_eco_round$round.odb round$round]
+
+  # Margins for the next round from what this route moved
+  set measured [eco_movement $previous $result $::eco_changed_endpoints round$round]
+  dict for {key size} $measured {
+    lassign $key corner side
+    if { $side eq "hold" && $size > $::move_hold_ps } {
+      set ::move_hold_ps $size
+    }
+    if { $side eq "setup" && $size > $::move_setup_ps } {
+      set ::move_setup_ps $size
+    }
+  }
+  utl::info FLW 887 [format "Round %d: movement allowed from here on: setup %.2f ps, hold %.2f ps." \
+                       $round $::move_setup_ps $::move_hold_ps]
+  set previous $result
 }
 
+# A pin that had no room once and still misses is left without a fix
+set unmended 0
 dict for {pin_name slack} $::eco_hold_skipped {
-  utl::warn FLW 981 "No delay cell at $pin_name: setup slack [format %.1f $slack] ps."
+  set hold ""
+  foreach corner {slow typical fast} {
+    set slacks [dict get $result endpoints [list $corner hold]]
+    if { [dict exists $slacks $pin_name] && ($hold eq "" || [dict get $slacks $pin_name] < $hold) } {
+      set hold [dict get $slacks $pin_name]
+    }
+  }
+  if { $hold ne "" && $hold < $exit_hold_ps } {
+    incr unmended
+    utl::warn FLW 981 "No delay cell at $pin_name: setup slack [format %.1f $slack] ps, hold [format %.2f $hold] ps."
+  } else {
+    utl::info FLW 886 "No delay cell at $pin_name in some pass (setup slack [format %.1f $slack] ps); its hold is now $hold ps."
+  }
 }
-utl::info FLW 983 "Delay cells by round: $delay_cells; [dict size $::eco_hold_skipped] pins had no room for one."
+dict for {pin_name targets} $::eco_hold_branches {
+  utl::info FLW 885 "Delay cells for $pin_name on its short path's branch: $targets."
+}
+utl::info FLW 983 "Delay cells by round: $delay_cells; [dict size $::eco_hold_branches] pins mended on their branch; $unmended pins left without a fix."
 utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
 if { ![eco_closed $result] } {
   foreach key [dict keys [dict get $result misses]] {

@@ -238,8 +238,9 @@ Views are build results and are not committed.
   rest of the die was not checked.
 * The own checks ran on ``runK`` only, not on ``runL``.
 * ``runL`` wrote no final database, views or sign-off.
-* The post-route stage's own stops (FLW-0969, FLW-0950, FLW-0957) did not
-  fire in either build and have still not been seen to fire.
+* Of the post-route stage's own stops, FLW-0950 fired in ``runL`` (the
+  item below). FLW-0969 and FLW-0957 fired in neither build and have
+  still not been seen to fire.
 * ``runL`` did not close: four rounds left 4 hold endpoints under the
   2 ps margin at FF (-1.06 ps) and 1 at SS (-0.69 ps), and the stage
   stopped the build. No fix was made and the pair was not built again.

@@ -90,7 +90,7 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
     }
   }
   if { $net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"] } {
-    utl::error FLW 961 "Scan chain $chain is open after [llength $flops] flip-flops."
+    utl::error FLW 896 "Scan chain $chain is open after [llength $flops] flip-flops."
   }
   lappend lengths [list $chain [llength $flops] $inversions]
   incr chained [llength $flops]
@@ -98,7 +98,7 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   puts [format "Scan chain %2d: %4d flip-flops, %4d inversions" $chain [llength $flops] $inversions]
 }
 if { $chained != $scan_flops } {
-  utl::error FLW 962 "$chained of $scan_flops scan flip-flops are on the chains."
+  utl::error FLW 895 "$chained of $scan_flops scan flip-flops are on the chains."
 }
 
 set file [open $out/lengths.txt w]
