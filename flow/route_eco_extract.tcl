@@ -33,7 +33,7 @@ if { ![info exists ::env(ROUTE_ECO_CORNER)] || $::env(ROUTE_ECO_CORNER) eq "" } 
   file rename -force $::env(ROUTE_ECO_SPEF).tmp $::env(ROUTE_ECO_SPEF)
   file delete $::env(DESIGN_NAME).totCap
   utl::info FLW 996 "Routed parasitics of $::env(ROUTE_ECO_ODB) written to $::env(ROUTE_ECO_SPEF)."
-  return
+  exit
 }
 
 # ------------------------------------------------------------------------------
