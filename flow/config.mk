@@ -158,13 +158,15 @@ export ROUTE_ECO
 # routed again, and the new wires are extracted and timed at SS, TT and FF.
 # The stage ends once every endpoint is at or over the exit margins at all
 # three, and stops with an error after ROUTE_ECO_ROUNDS rounds otherwise.
-# The movement allowed starts at ROUTE_ECO_MOVE_*_PS, the largest change
-# that runL's routes from the guides gave a near-critical endpoint (hold
-# at SS from +6.38 to -0.69 ps, setup at SS from +4.91 to -0.64 ps), and
-# rises to the 99.9th percentile that the stage measures between its own
-# routes where that is larger. A delay cell needs setup room for its own
-# delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in the SS Liberty at 20 ps
-# input slew, 28 to 39 ps for 1.4 to 2.9 fF), on top of the setup margin.
+# The movement allowed starts at ROUTE_ECO_MOVE_*_PS and rises to the
+# largest loss that the stage measures between two of its own routes, over
+# the endpoints that the round did not touch and that were within
+# ROUTE_ECO_MOVE_WINDOW_PS of slack before. In runM's first round that loss
+# was 11.2 ps of hold (SS) and 3.6 ps of setup (SS); the setup start is the
+# larger loss of runL's routes (+4.91 to -0.64 ps). A delay cell needs
+# setup room for its own delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in
+# the SS Liberty at 20 ps input slew, 28 to 39 ps for 1.4 to 2.9 fF), on
+# top of the setup margin.
 # Clock pins over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a
 # buffer, routed and extracted before any hold repair. A route that stops on
 # an untouched pin without access point is run again with that pin's net
@@ -175,8 +177,9 @@ export ROUTE_ECO
 # route that still ends with a router violation stops the stage.
 export ROUTE_ECO_EXIT_HOLD_PS   = 2.0
 export ROUTE_ECO_EXIT_SETUP_PS  = 2.0
-export ROUTE_ECO_MOVE_HOLD_PS   = 7.1
+export ROUTE_ECO_MOVE_HOLD_PS   = 11.5
 export ROUTE_ECO_MOVE_SETUP_PS  = 5.6
+export ROUTE_ECO_MOVE_WINDOW_PS = 30.0
 export ROUTE_ECO_DELAY_CELL_PS  = 32.0
 export ROUTE_ECO_ROUNDS         = 4
 export ROUTE_ECO_CLOCK_SLEW_PS  = 50

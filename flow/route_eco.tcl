@@ -29,9 +29,9 @@ set exit_setup_ps    $::env(ROUTE_ECO_EXIT_SETUP_PS)
 set max_rounds       $::env(ROUTE_ECO_ROUNDS)
 
 # Repair margins are the exit margins plus what one route may move an
-# endpoint that the round did not touch. The configured movement holds until
-# the stage has measured it between two of its own routes; the larger of the
-# two is taken from then on.
+# endpoint near the margin that the round did not touch. The configured
+# movement holds until the stage has measured it between two of its own
+# routes; the larger of the two is taken from then on.
 set ::move_hold_ps  $::env(ROUTE_ECO_MOVE_HOLD_PS)
 set ::move_setup_ps $::env(ROUTE_ECO_MOVE_SETUP_PS)
 
@@ -176,39 +176,51 @@ proc eco_percentile { sorted fraction } {
 # Change of each endpoint's slack from one route to the next, at each corner
 # and side, apart for the endpoints in the fan-out of a changed cell. Logs
 # the median, 99th and 99.9th percentile and maximum of its size, and the
-# largest loss, and returns the 99.9th percentile of the untouched ones.
+# largest loss, over all endpoints and over those that were within
+# ROUTE_ECO_MOVE_WINDOW_PS of slack on the earlier route. Returns the
+# largest loss of the untouched endpoints in that window: the scan enable
+# pins, hundreds of ps from any margin, moved by up to 30 ps in runM, and
+# the delay cells of a round sit at its margin, so it is the largest move
+# near the margin that a round must survive, not a percentile.
 proc eco_movement { before after changed label } {
   set measured [dict create]
+  set window $::env(ROUTE_ECO_MOVE_WINDOW_PS)
   foreach key [dict keys [dict get $after endpoints]] {
     lassign $key corner side
     set old_slacks [dict get $before endpoints $key]
-    set deltas(untouched) {}
-    set deltas(changed) {}
+    foreach group {all near} {
+      foreach class {untouched changed} {
+        set deltas($group,$class) {}
+      }
+    }
     dict for {pin slack} [dict get $after endpoints $key] {
       if { ![dict exists $old_slacks $pin] } {
         continue
       }
-      set delta [expr {$slack - [dict get $old_slacks $pin]}]
-      if { [dict exists $changed $pin] } {
-        lappend deltas(changed) $delta
-      } else {
-        lappend deltas(untouched) $delta
+      set old_slack [dict get $old_slacks $pin]
+      set delta [expr {$slack - $old_slack}]
+      set class [expr {[dict exists $changed $pin] ? "changed" : "untouched"}]
+      lappend deltas(all,$class) $delta
+      if { $old_slack < $window } {
+        lappend deltas(near,$class) $delta
       }
     }
-    foreach class {untouched changed} {
-      set count [llength $deltas($class)]
-      if { $count == 0 } {
-        utl::info FLW 894 "Movement $label, $corner $side, $class: no endpoints."
-        continue
-      }
-      set sizes [lsort -real [lmap delta $deltas($class) { expr {abs($delta)} }]]
-      set loss [expr {-min(0.0, [tcl::mathfunc::min {*}$deltas($class)])}]
-      utl::info FLW 893 [format "Movement %s, %s %s, %s: %d endpoints, |change| median %.2f, p99 %.2f, p99.9 %.2f, max %.2f ps; largest loss %.2f ps." \
-                           $label $corner $side $class $count [eco_percentile $sizes 0.5] \
-                           [eco_percentile $sizes 0.99] [eco_percentile $sizes 0.999] \
-                           [lindex $sizes end] $loss]
-      if { $class eq "untouched" } {
-        dict set measured $key [eco_percentile $sizes 0.999]
+    foreach group {all near} {
+      foreach class {untouched changed} {
+        set count [llength $deltas($group,$class)]
+        if { $count == 0 } {
+          utl::info FLW 894 "Movement $label, $corner $side, $group, $class: no endpoints."
+          continue
+        }
+        set sizes [lsort -real [lmap delta $deltas($group,$class) { expr {abs($delta)} }]]
+        set loss [expr {max(0.0, -[tcl::mathfunc::min {*}$deltas($group,$class)])}]
+        utl::info FLW 893 [format "Movement %s, %s %s, %s, %s: %d endpoints, |change| median %.2f, p99 %.2f, p99.9 %.2f, max %.2f ps; largest loss %.2f ps." \
+                             $label $corner $side $group $class $count [eco_percentile $sizes 0.5] \
+                             [eco_percentile $sizes 0.99] [eco_percentile $sizes 0.999] \
+                             [lindex $sizes end] $loss]
+        if { $group eq "near" && $class eq "untouched" } {
+          dict set measured $key $loss
+        }
       }
     }
   }
@@ -224,8 +236,9 @@ proc eco_movement { before after changed label } {
 proc cell_snapshot { block } {
   set cells [dict create]
   foreach inst [$block getInsts] {
-    regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {} footprint
-    dict set cells [$inst getName] [list $footprint {*}[$inst getLocation]]
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} footprint
+    dict set cells [$inst getName] [list $footprint {*}[$inst getLocation] $master]
   }
   return $cells
 }
@@ -261,18 +274,23 @@ proc hold_cell_count { block } {
 # changed.
 proc eco_place_and_route { block cells_before fixed_cells changed_nets_name round } {
   upvar $changed_nets_name changed_nets
+  # Threshold swaps keep the footprint, so they need no placement, but
+  # they count as changed for the movement figures
   set changed_cells {}
+  set swapped_cells {}
   dict for {name cell} [cell_snapshot $block] {
-    if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell } {
+    if { ![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 0 2] ne [lrange $cell 0 2] } {
       lappend changed_cells $name
+    } elseif { [lindex [dict get $cells_before $name] 3] ne [lindex $cell 3] } {
+      lappend swapped_cells $name
     }
   }
-  utl::info FLW 986 "Round $round: cells added or changed: [llength $changed_cells]."
+  utl::info FLW 986 "Round $round: cells added or changed: [llength $changed_cells]; threshold swaps: [llength $swapped_cells]."
 
   # Endpoints in the fan-out of a changed cell, or of a driver whose load it
   # changed, for the movement figures
   set driver_pins [dict create]
-  foreach name $changed_cells {
+  foreach name [concat $changed_cells $swapped_cells] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if { $net eq "NULL" || [$net isSpecial] } {
@@ -300,7 +318,7 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
       $inst setPlacementStatus PLACED
     }
     global_route -end_incremental
-    return 0
+    return [llength $swapped_cells]
   }
 
   foreach name $changed_cells {
@@ -498,7 +516,7 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
   if { ![design_is_routed] } {
     utl::error FLW 982 "Nets are left unrouted after round $round."
   }
-  return [llength $changed_cells]
+  return [expr {[llength $changed_cells] + [llength $swapped_cells]}]
 }
 
 # Locks every placed cell, for a round's edits, and returns them
