@@ -39,6 +39,10 @@ runI          post-route route       +3.3     0        +1.9  0        37,832 -- 
 runJ          final, sign-off        +6.0     0        +1.1  0        37,777 9,332           3,863     63,995 trial from runH: tree, rounds; SIGNOFF PASS
 runK          final, full sign-off   +6.0     0        +1.1  0        37,777 9,332           3,863     63,995 release 1.1, 12 threads; --release PASS
 runL          post-route, 4 rounds   +6.0     0        +1.1  0        37,751 --              4,011     --     release 1.1, 8 threads; FLW-0950, stopped
+runM          post-route, round 1    +10.3    0        -0.5  0        37,777 --              5,344     --     trial eb4ca30, 12 thr; margins from all endpoints dropped
+runN          post-route, round 1    --       --       --    0        37,777 --              --        --     trial eb4ca30, 8 thr; stopped with runM
+runO          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 12 thr; running at record
+runP          post-route, round 1    --       --       --    0        37,777 --              --        --     trial c6be3c9, 8 thr; running at record
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -65,4 +69,7 @@ the record of the trial ``runJ`` (leaf buffers on every clock net, the
 clock rules on M1 to M3, the post-route stage in rounds with routes from
 the guides), and the record of release 1.1 (``runK`` and ``runL``, two
 clean builds of one commit at 12 and 8 threads, the release verdict, the
-own checks and three DRC draws).
+own checks and three DRC draws), and the record of the post-route trials
+``runM`` to ``runP`` (margins sized to a route's movement, delay cells on a
+short path's branch, per-corner timing on the committed SDC, and the
+incremental route's stop traced).

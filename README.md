@@ -31,7 +31,10 @@ checks passed, the lock check among them, and every own check passed on
 it. `runL` stopped in its post-route stage (FLW-0950): after the four
 rounds allowed, 4 hold endpoints at FF (-1.06 ps) and 1 at SS (-0.69 ps)
 were under the 2 ps exit margin, so it has no final database and no
-sign-off. No fix has been made (record `runs/release_1_1.rst`).
+sign-off (record `runs/release_1_1.rst`). The post-route stage has since
+been changed (record `runs/route_run9.rst`), and its trials from saved
+first routes had not closed it when this was written; they are trials,
+not a release.
 
 ## Targets and results
 
@@ -81,7 +84,8 @@ scan chains ordered by clock branch, and, on `runK`'s routed design
 every corner in both modes, output hold, port skew, clock and data slew,
 IR drop, and the hand-off views with a check for each. The pending list
 (`signoff/pending`) is empty. Open: a second clean build that passes, and
-so release 1.1 (`runL` stopped on hold after four post-route rounds).
+so release 1.1 (`runL` stopped on hold after four post-route rounds), and
+post-route rounds that close on any first route.
 
 Margins of `runK` to know: hold at FF passes by +3.38 ps, on the input
 path `res_meta[122]` to `u_lookup.meta_e0[122]`, and setup at SS by
@@ -105,19 +109,30 @@ What the flow does after placement (records `runs/route_run8.rst` and
   nets only reach their pins, so that a router in a later session judges
   the first route's pin-access vias as the first did.
 * The post-route stage works in rounds (`flow/route_eco.tcl`,
-  `flow/route_eco_extract.tcl`): it extracts and times each route at SS,
-  TT and FF in a second session, adds a clock buffer only where a clock pin
-  is over 50 ps (then routed and extracted before any hold repair), puts
-  delay cells in front of endpoints under 5 ps of hold, routes the whole
-  block again from its guides, and stops when every endpoint is at or
-  over 2 ps of setup and hold at the three corners, or with an error after
-  four rounds. `runK` met that in two rounds (384 and 107 delay cells);
-  `runL` did not meet it in four (502, 88, 28 and 30), each route from the
-  guides moving a few FF and SS hold endpoints under the margin again. No
-  route of either build ended with a violation.
-  The incremental route of the changed nets alone
-  (`ROUTE_ECO_ROUTE=incremental`) stood at 295 markers in the trial
-  `runJ`'s first round, and why was not found.
+  `flow/route_eco_extract.tcl`). Each route is extracted in a session of
+  its own and timed at SS, TT and FF in one session a corner, on the
+  committed SDC read after the SPEF, as sign-off reads it. A clock buffer
+  goes in only where a clock pin is over 50 ps. Each round swaps
+  thresholds for setup and puts delay cells in front of endpoints, to the
+  2 ps exit margins plus the movement that one route from the guides
+  gives an untouched endpoint near the margin (starting at 5.6 ps of setup
+  and 11.5 ps of hold, raised to the largest loss measured between the
+  stage's own routes). Where an endpoint has no setup room, its delay cell
+  goes on the short path's own branch. The whole block is then routed
+  again from its guides, and the stage stops when every endpoint is at or
+  over 2 ps at the three corners, or with an error after four rounds.
+* Trials of this stage (record `runs/route_run9.rst`): two clean builds
+  of bf784dc to the first route, at 12 and 8 threads, gave equal first
+  routes, close to `runK`'s and unlike `runL`'s. On them, `runO`'s first
+  round (4,295 delay cells) left 6 FF hold endpoints under the exit margin,
+  worst -1.64 ps, all input-port paths whose delay cell at the flip-flop
+  sharpened the D pin's slew and raised its hold time, which the repair's
+  own timing did not see. Its second round and the 8-thread trial were
+  running when this was written, and no trial has reached sign-off. A
+  route of the changed nets alone stops on untouched SE pins, because the
+  first route splits wires at router worker edges inside the SE pin's M2
+  bar; joining those splits let it end clean in a probe, but it took
+  28 min with nothing to route, and it is not in the flow.
 * The final stage swaps thresholds for what is left (`flow/final_eco.tcl`)
   and stops if setup or hold is under 1 ps; in `runK` it kept no swap.
 
