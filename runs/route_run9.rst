@@ -26,7 +26,8 @@ databases differ byte for byte. **No trial has closed the post-route stage
 yet**: when this record was written, ``runO`` (12 threads, c6be3c9) was
 routing its second round after a first that left 6 hold endpoints at FF
 under the 2 ps exit margin (worst -1.64 ps), and ``runP`` (8 threads, the
-same commit) was in its first round's route. No trial has reached the
+same commit) had given the same first round figure for figure and was
+routing its second. No trial has reached the
 final stage or sign-off.
 
 
@@ -153,7 +154,7 @@ Run       Threads Commit   What became of it
 ``runN``  8       eb4ca30  stopped in its round 1 route with ``runM``; it was paused for 7 min
                            while the host ran out of memory
 ``runO``  12      c6be3c9  round 1 left 6 FF hold endpoints under 2 ps; round 2 running
-``runP``  8       c6be3c9  round 1 route running
+``runP``  8       c6be3c9  round 1 equal to ``runO``'s in every figure; round 2 running
 ========= ======= ======== =====================================================================
 
 ``runM``'s first round started from margins of 7.6 ps of setup and 9.1 ps
@@ -188,7 +189,9 @@ Hold SS, TT, FF             -11.23, -10.94,   +2.83, +2.63,     +11.86, +5.35,
 =========================== ================= ================= ================= =========
 
 ``runP`` made the same round 1 edits as ``runO`` (3 swaps, 4,295 delay
-cells, setup 8.61 ps after the swaps). The SLVT share after the swaps
+cells, setup 8.61 ps after the swaps), and its route and timing after
+them gave the same figures, so the stage does not depend on the thread
+count here. The SLVT share after the swaps
 was 2.28% in round 1 and 2.23% in round 2 (FLW-0888); leakage and area
 were not measured, since no trial has reached the final stage.
 

@@ -42,7 +42,7 @@ runL          post-route, 4 rounds   +6.0     0        +1.1  0        37,751 -- 
 runM          post-route, round 1    +10.3    0        -0.5  0        37,777 --              5,344     --     trial eb4ca30, 12 thr; margins from all endpoints dropped
 runN          post-route, round 1    --       --       --    0        37,777 --              --        --     trial eb4ca30, 8 thr; stopped with runM
 runO          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 12 thr; running at record
-runP          post-route, round 1    --       --       --    0        37,777 --              --        --     trial c6be3c9, 8 thr; running at record
+runP          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 8 thr; equal to runO; running
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last

@@ -127,8 +127,9 @@ What the flow does after placement (records `runs/route_run8.rst` and
   round (4,295 delay cells) left 6 FF hold endpoints under the exit margin,
   worst -1.64 ps, all input-port paths whose delay cell at the flip-flop
   sharpened the D pin's slew and raised its hold time, which the repair's
-  own timing did not see. Its second round and the 8-thread trial were
-  running when this was written, and no trial has reached sign-off. A
+  own timing did not see. The 8-thread trial `runP` gave the same
+  round figure for figure. Both second rounds were running when this was
+  written, and no trial has reached sign-off. A
   route of the changed nets alone stops on untouched SE pins, because the
   first route splits wires at router worker edges inside the SE pin's M2
   bar; joining those splits let it end clean in a probe, but it took
