@@ -22,12 +22,14 @@ and global route (103 leaf buffers, 169 slew and 565 hold buffers), where
 (37,777, 8,568, 7,462, 374, 17, 8, 8, 2, 0) where ``runK`` ended after
 eight. The two first routes gave the same counts pass for pass and the
 same timing (setup at SS -21.01 ps, hold at FF -15.15 ps), though their
-databases differ byte for byte. **No trial has closed the post-route stage
-yet**: when this record was written, ``runO`` (12 threads, c6be3c9) was
-routing its second round after a first that left 6 hold endpoints at FF
-under the 2 ps exit margin (worst -1.64 ps), and ``runP`` (8 threads, the
-same commit) had given the same first round figure for figure and was
-routing its second. No trial has reached the
+databases differ byte for byte. ``runO`` (12 threads, c6be3c9) **closed the
+post-route stage in two rounds** (FLW-0954), with 0 router violations at
+every route and no pin left without a fix: setup at SS +14.13 ps, hold at
+SS, TT and FF +15.15, +14.62 and +6.99 ps on its own timing, 8,021 hold
+buffers and delay cells in all. Its final stage and sign-off were running
+when this record was written. ``runP`` (8 threads, the same commit) gave
+the same first round figure for figure and was routing its second. Neither
+trial has a sign-off verdict yet. No trial has reached the
 final stage or sign-off.
 
 
@@ -153,7 +155,7 @@ Run       Threads Commit   What became of it
                            margins the scan enable pins had set to 31.5 ps of hold
 ``runN``  8       eb4ca30  stopped in its round 1 route with ``runM``; it was paused for 7 min
                            while the host ran out of memory
-``runO``  12      c6be3c9  round 1 left 6 FF hold endpoints under 2 ps; round 2 running
+``runO``  12      c6be3c9  closed in 2 rounds (FLW-0954); final stage and sign-off running
 ``runP``  8       c6be3c9  round 1 equal to ``runO``'s in every figure; round 2 running
 ========= ======= ======== =====================================================================
 
@@ -175,24 +177,28 @@ Figure                      First route       ``runM`` round 1  ``runO`` round 1
 =========================== ================= ================= ================= =========
 Margins: setup, hold        --                7.60, 9.10        7.60, 13.50       18.29,
                                                                                   13.50
-Threshold swaps             --                3                 3                 (running)
+Threshold swaps             --                3                 3                 6
 Delay cells                 3,372 before      1,972             4,295             354
 Worst setup after swaps     -21.01            8.61              8.61              27.70
-Route passes                37,777 ... 2, 0   38,146, 8,715,    39,004, 8,783,    (running)
-                                              7,626, 440, 28,   7,999, 471, 20,
-                                              6, 6, 0           2, 2, 0
-Router violations           0                 0                 0
-Route wall time             1 h 0 min         59 min 46 s       55 min 18 s
-Setup SS                    -21.01            +10.29            +7.04
-Hold SS, TT, FF             -11.23, -10.94,   +2.83, +2.63,     +11.86, +5.35,
-                            -15.15            -0.46 (4)         -1.64 (6)
+Route passes                37,777 ... 2, 0   38,146, 8,715,    39,004, 8,783,    38,581,
+                                              7,626, 440, 28,   7,999, 471, 20,   8,918,
+                                              6, 6, 0           2, 2, 0           7,964,
+                                                                                  408, 11,
+                                                                                  3, 3, 0
+Router violations           0                 0                 0                 0
+Route wall time             1 h 0 min         59 min 46 s       55 min 18 s       53 min
+Setup SS                    -21.01            +10.29            +7.04             +14.13
+Hold SS, TT, FF             -11.23, -10.94,   +2.83, +2.63,     +11.86, +5.35,    +15.15,
+                            -15.15            -0.46 (4)         -1.64 (6)         +14.62,
+                                                                                  +6.99
 =========================== ================= ================= ================= =========
 
 ``runP`` made the same round 1 edits as ``runO`` (3 swaps, 4,295 delay
 cells, setup 8.61 ps after the swaps), and its route and timing after
 them gave the same figures, so the stage does not depend on the thread
 count here. The SLVT share after the swaps
-was 2.28% in round 1 and 2.23% in round 2 (FLW-0888); leakage and area
+was 2.28% in round 1 and 2.14% in round 2 (FLW-0888; the delay cells
+dilute it); leakage and area
 were not measured, since no trial has reached the final stage.
 
 **Why round 1 leaves input-port endpoints short.** Every endpoint under
@@ -211,8 +217,8 @@ routed parasitics and none for the new net. On the same route the
 committed SDC, read after the SPEF, chooses another reference register
 (``u_packet_fifo.g_entry[7].word[77]`` in place of
 ``u_lookup.meta_e4[124]``), 1.07 ps earlier at FF, which is the flow's
-former gap to sign-off on input-port paths. The next round times these
-endpoints on their routes and repairs them again; what the stage needs is
+former gap to sign-off on input-port paths. Round 2 timed these
+endpoints on their routes and repaired them (FF hold +6.99 ps after it); what the stage needs is
 parasitics for the changed nets before it judges its own repair, which
 has not been done.
 
@@ -268,7 +274,11 @@ the paths of the three swaps. These figures set the hold movement at
 endpoints within 30 ps, FLW-0893): largest loss 16.29 ps of setup at SS
 (13 endpoints), 10.73, 10.83 and 10.87 ps of hold at SS, TT and FF
 (36, 6,562 and 10,265 endpoints; p99.9 7.05 ps at TT and 7.61 ps at FF).
-Round 2 therefore repaired setup to 18.29 ps and kept hold at 13.5 ps.
+Round 2 therefore repaired setup to 18.29 ps and kept hold at 13.5 ps. Its
+route moved untouched endpoints near the margin by at most 9.19 ps of hold
+at SS, 9.26 ps at TT and 11.32 ps at FF (14,657 endpoints, p99.9 7.71 ps):
+the FF loss came within 0.2 ps of the 11.5 ps allowed, so the hold
+movement is not yet known to be bounded by it.
 
 
 5. Pins mended on their branch
@@ -296,9 +306,11 @@ Register names are shortened (the ``$_DFF_P_`` and ``$_SDFF_PN0_``
 suffixes are left out). Setup is the worst at SS on the first route, at
 the endpoint and at the pin that took the cell.
 
-Whether each of them met the exit margin after its route, and whether any
-pin was left without a fix (FLW-0981), is known only when a trial ends
-its post-route stage.
+Round 2 of ``runO`` mended a ninth the same way,
+``u_output_stage.g_main[5].group_data[13]/D`` (setup 34.0 ps), with a cell
+at ``_087126_/B`` (setup 403.9 ps). The stage ended with every endpoint at
+or over the exit margins and reported no pin left without a fix
+(FLW-0983: 9 mended on their branch, 0 left).
 
 
 6. Sign-off
@@ -311,9 +323,9 @@ compared on a trial.
 7. Not run, and left alone
 ==========================
 
-* No trial has closed the post-route stage, reached the final stage or
-  run sign-off. ``runO`` and ``runP`` were still running when this record
-  was written; their rounds after round 1 are not recorded here.
+* No trial has a sign-off verdict. ``runO``'s final stage and sign-off,
+  and ``runP``'s second round, were still running when this record was
+  written.
 * ``runL``'s first route could not be tried: its build folder was gone
   with the host, and both new builds took ``runK``'s path through global
   routing, so no trial ran on a first route that differs from ``runK``'s

@@ -32,9 +32,9 @@ it. `runL` stopped in its post-route stage (FLW-0950): after the four
 rounds allowed, 4 hold endpoints at FF (-1.06 ps) and 1 at SS (-0.69 ps)
 were under the 2 ps exit margin, so it has no final database and no
 sign-off (record `runs/release_1_1.rst`). The post-route stage has since
-been changed (record `runs/route_run9.rst`), and its trials from saved
-first routes had not closed it when this was written; they are trials,
-not a release.
+been changed (record `runs/route_run9.rst`). Of its trials from saved
+first routes, which are not a release, `runO` closed the stage in two
+rounds; none had a sign-off verdict when this was written.
 
 ## Targets and results
 
@@ -123,13 +123,16 @@ What the flow does after placement (records `runs/route_run8.rst` and
   over 2 ps at the three corners, or with an error after four rounds.
 * Trials of this stage (record `runs/route_run9.rst`): two clean builds
   of bf784dc to the first route, at 12 and 8 threads, gave equal first
-  routes, close to `runK`'s and unlike `runL`'s. On them, `runO`'s first
-  round (4,295 delay cells) left 6 FF hold endpoints under the exit margin,
-  worst -1.64 ps, all input-port paths whose delay cell at the flip-flop
-  sharpened the D pin's slew and raised its hold time, which the repair's
-  own timing did not see. The 8-thread trial `runP` gave the same
-  round figure for figure. Both second rounds were running when this was
-  written, and no trial has reached sign-off. A
+  routes, close to `runK`'s and unlike `runL`'s. On them, `runO` (12 threads)
+  closed the stage in two rounds (4,295 and 354 delay cells) with 0 router
+  violations at every route: setup at SS +14.13 ps, hold at SS, TT and FF
+  +15.15, +14.62 and +6.99 ps on the flow's own timing. Its first round
+  left 6 input-port endpoints at FF under the margin, whose delay cell at
+  the flip-flop sharpened the D pin's slew and raised its hold time, which
+  the repair's own timing did not see. The 8-thread trial `runP` gave the
+  same first round figure for figure. `runO`'s sign-off and `runP`'s
+  second round were running when this was written, so neither trial has a
+  sign-off verdict. A
   route of the changed nets alone stops on untouched SE pins, because the
   first route splits wires at router worker edges inside the SE pin's M2
   bar; joining those splits let it end clean in a probe, but it took
