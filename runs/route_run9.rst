@@ -26,8 +26,13 @@ databases differ byte for byte. ``runO`` (12 threads, c6be3c9) **closed the
 post-route stage in two rounds** (FLW-0954), with 0 router violations at
 every route and no pin left without a fix: setup at SS +14.13 ps, hold at
 SS, TT and FF +15.15, +14.62 and +6.99 ps on its own timing, 8,021 hold
-buffers and delay cells in all. Its final stage and sign-off were running
-when this record was written. ``runP`` (8 threads, the same commit) gave
+buffers and delay cells in all. Its final stage kept no threshold swap.
+Its first sign-off run read the same slacks as the flow to the hundredth
+of a ps and passed 28 checks, but ended **SIGNOFF FAIL** on one item of
+the check ``record``: cell area 9,574.8 um2 against the 9,332.3 um2 of
+``runK`` that ``runs/signoff.csv`` records (the check allows 187 um2). A
+second run with ``--record`` ended **SIGNOFF PASS** with 28 checks
+(section 6). ``runP`` (8 threads, the same commit) gave
 the same first round figure for figure and was routing its second. Neither
 trial has a sign-off verdict yet. No trial has reached the
 final stage or sign-off.
@@ -155,7 +160,8 @@ Run       Threads Commit   What became of it
                            margins the scan enable pins had set to 31.5 ps of hold
 ``runN``  8       eb4ca30  stopped in its round 1 route with ``runM``; it was paused for 7 min
                            while the host ran out of memory
-``runO``  12      c6be3c9  closed in 2 rounds (FLW-0954); final stage and sign-off running
+``runO``  12      c6be3c9  closed in 2 rounds (FLW-0954); sign-off FAIL on the recorded cell area
+                           only, PASS with ``--record`` (section 6)
 ``runP``  8       c6be3c9  round 1 equal to ``runO``'s in every figure; round 2 running
 ========= ======= ======== =====================================================================
 
@@ -316,16 +322,69 @@ or over the exit margins and reported no pin left without a fix
 6. Sign-off
 ===========
 
-No trial has reached sign-off, so there is no sign-off report of these
-changes. The gap between the flow's FF hold and sign-off's cannot yet be
-compared on a trial.
+``signoff run signoff/ruse_ish.toml -j 12 --out build/signoff/runO`` on
+``runO`` (its own clone at c6be3c9, 15 min 20 s) gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 314 s
+   PASS  drc          3 of 3 items passed, 665 s
+   PASS  clocks       16 of 16 items passed, 914 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail cell_area_um2: 9574.8, recorded as 9332.3 (within 187)
+   SIGNOFF FAIL ruse_ish (not signed off): 28 passed; failed: record;
+     not applicable: lock, frozen, antenna, rebuilt, levels
+
+Its figures beside ``runK``'s (release 1.1 attempt) and the flow's own:
+
+================================ ============== ============== ===============
+Figure                           ``runK``       ``runO``       ``runO``, flow
+================================ ============== ============== ===============
+Setup SS (ps)                    +8.56          +14.13         +14.13
+Hold SS, TT, FF (ps), both modes +8.55, +4.90,  +15.15, +14.62, +15.15, +14.62,
+                                 +3.38          +6.99          +6.99
+Cell area (um2)                  9,332.3        9,574.8        --
+Hold buffers and delay cells     3,863          8,021          8,021
+Power at SS (mW)                 84.77          84.88          --
+Leakage (mW)                     2.78           2.79           --
+IR drop                          2.71%          2.71%          --
+Port skew (ps)                   32.8           33.0           --
+Clock slew at TT (ps)            35.2           36.9           --
+================================ ============== ============== ===============
+
+The flow's timing sessions and sign-off now agree at every corner, the
+input-port paths at FF included, where the flow had read 0.9 ps better
+than sign-off before (section 1). The larger margins cost 4,158 delay
+cells over ``runK``, 242.5 um2 (2.6%) of cell area and 0.01 mW of
+leakage. The recorded cell area is the figure of the build that wrote
+``runs/signoff.csv``, ``runK``; a build of this flow changes it by more
+than the check allows, so the record must be written again from the
+release build, as the release procedure does. ``signoff run --record``
+on ``runO`` was started to show that the rest passes with its own
+record; it writes ``runs/signoff.csv`` only in the trial's clone.
+
+The second run, ``signoff run signoff/ruse_ish.toml --record -j 12 --out
+build/signoff/runO_record``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ruse_ish: 28 passed; not applicable: lock, frozen,
+     antenna, rebuilt, levels, record
+
+With ``--record`` the check ``record`` writes the figures rather than
+comparing them, so this pass does not judge the cell area against an
+earlier build; that comparison stands failed against ``runK``'s record.
+``runs/signoff.csv`` in this repository still holds ``runK``'s figures.
 
 7. Not run, and left alone
 ==========================
 
-* No trial has a sign-off verdict. ``runO``'s final stage and sign-off,
-  and ``runP``'s second round, were still running when this record was
-  written.
+* ``runO``'s sign-off failed only on the recorded cell area and passed
+  with ``--record``. ``runP``'s second round, final stage and sign-off
+  were still running when this record was written, so the 8-thread trial
+  has no verdict. The own checks (scan shift,
+  four-state, reset tree, layout checks, views) were not run on either
+  trial.
 * ``runL``'s first route could not be tried: its build folder was gone
   with the host, and both new builds took ``runK``'s path through global
   routing, so no trial ran on a first route that differs from ``runK``'s

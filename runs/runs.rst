@@ -41,7 +41,7 @@ runK          final, full sign-off   +6.0     0        +1.1  0        37,777 9,3
 runL          post-route, 4 rounds   +6.0     0        +1.1  0        37,751 --              4,011     --     release 1.1, 8 threads; FLW-0950, stopped
 runM          post-route, round 1    +10.3    0        -0.5  0        37,777 --              5,344     --     trial eb4ca30, 12 thr; margins from all endpoints dropped
 runN          post-route, round 1    --       --       --    0        37,777 --              --        --     trial eb4ca30, 8 thr; stopped with runM
-runO          post-route, 2 rounds   +14.1    0        +7.0  0        37,777 --              8,021     --     trial c6be3c9, 12 thr; FLW-0954; sign-off running
+runO          final, full sign-off   +14.1    0        +7.0  0        37,777 9,575           8,021     68,153 trial c6be3c9, 12 thr; FAIL on recorded area; PASS with --record
 runP          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 8 thr; equal to runO; running
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
