@@ -1,18 +1,19 @@
 .. ----------------------------------------------------------------------------
 .. route_run9.rst
-.. Post-route rounds sized to route movement: trials runM and runN
+.. Post-route rounds sized to route movement: trials runM to runP
 .. ----------------------------------------------------------------------------
 
-==================================================================
-Run record: post-route rounds sized to route movement, runM and runN
-==================================================================
+===================================================================
+Run record: post-route rounds sized to route movement, runM to runP
+===================================================================
 
 Release 1.1's second build, ``runL`` (8 threads), stopped in its post-route
 stage with FLW-0950 after four rounds, while ``runK`` (12 threads) closed in
 two (record of release 1.1). This record gives the causes that ``runL``
 shows, the changes to the post-route stage at eb4ca30 and later, and two
-trials of the changed stage from first routes: ``runM`` at 12 threads and
-``runN`` at 8. They are trials from saved first routes, not a release.
+pairs of trials of the changed stage from saved first routes: ``runM``
+(12 threads) and ``runN`` (8) at eb4ca30, ``runO`` (12) and ``runP`` (8)
+at c6be3c9. They are trials from saved first routes, not a release.
 
 Both first routes came from clean clones of bf784dc, built side by side
 to the first route at 12 and 8 threads on a new host. Neither equals
@@ -32,10 +33,11 @@ of a ps and passed 28 checks, but ended **SIGNOFF FAIL** on one item of
 the check ``record``: cell area 9,574.8 um2 against the 9,332.3 um2 of
 ``runK`` that ``runs/signoff.csv`` records (the check allows 187 um2). A
 second run with ``--record`` ended **SIGNOFF PASS** with 28 checks
-(section 6). ``runP`` (8 threads, the same commit) gave
-the same first round figure for figure and was routing its second. Neither
-trial has a sign-off verdict yet. No trial has reached the
-final stage or sign-off.
+(section 6). ``runO`` is the only trial that reached the final stage and
+sign-off. ``runP`` (8 threads, the same commit) gave the same first round
+figure for figure and was stopped in its second round's route, when its
+session ended, without a verdict; it is replaced by the clean pair of
+release builds in the record of release 1.1.
 
 
 1. Causes
@@ -162,7 +164,8 @@ Run       Threads Commit   What became of it
                            while the host ran out of memory
 ``runO``  12      c6be3c9  closed in 2 rounds (FLW-0954); sign-off FAIL on the recorded cell area
                            only, PASS with ``--record`` (section 6)
-``runP``  8       c6be3c9  round 1 equal to ``runO``'s in every figure; round 2 running
+``runP``  8       c6be3c9  round 1 equal to ``runO``'s in every figure; stopped in round 2's
+                           route when its session ended, no verdict
 ========= ======= ======== =====================================================================
 
 ``runM``'s first round started from margins of 7.6 ps of setup and 9.1 ps
@@ -204,8 +207,8 @@ cells, setup 8.61 ps after the swaps), and its route and timing after
 them gave the same figures, so the stage does not depend on the thread
 count here. The SLVT share after the swaps
 was 2.28% in round 1 and 2.14% in round 2 (FLW-0888; the delay cells
-dilute it); leakage and area
-were not measured, since no trial has reached the final stage.
+dilute it). Area and leakage were measured by sign-off on ``runO`` only
+(section 6).
 
 **Why round 1 leaves input-port endpoints short.** Every endpoint under
 the exit margin after either first round was a D pin of
@@ -380,9 +383,9 @@ earlier build; that comparison stands failed against ``runK``'s record.
 ==========================
 
 * ``runO``'s sign-off failed only on the recorded cell area and passed
-  with ``--record``. ``runP``'s second round, final stage and sign-off
-  were still running when this record was written, so the 8-thread trial
-  has no verdict. The own checks (scan shift,
+  with ``--record``. ``runP`` was stopped in its second round's route
+  when its session ended, so the 8-thread trial has no verdict; the
+  release pair replaces it. The own checks (scan shift,
   four-state, reset tree, layout checks, views) were not run on either
   trial.
 * ``runL``'s first route could not be tried: its build folder was gone
@@ -395,6 +398,7 @@ earlier build; that comparison stands failed against ``runK``'s record.
 * The route of only the changed nets was not run as part of the stage.
   Its stop on untouched SE pins was traced (section 1), the 295 markers
   of ``runJ`` were not.
-* Delay cells, area and leakage of the larger margins are given only as
-  cell counts; area and leakage were not measured.
+* Area and leakage of the larger margins were measured on ``runO`` only
+  (section 6: +242.5 um2 of cell area and +0.01 mW of leakage over
+  ``runK``); ``runM`` and ``runP`` reached no final stage.
 * The input-port repair shortfall (section 3) has its cause but no fix.

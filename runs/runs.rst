@@ -42,7 +42,7 @@ runL          post-route, 4 rounds   +6.0     0        +1.1  0        37,751 -- 
 runM          post-route, round 1    +10.3    0        -0.5  0        37,777 --              5,344     --     trial eb4ca30, 12 thr; margins from all endpoints dropped
 runN          post-route, round 1    --       --       --    0        37,777 --              --        --     trial eb4ca30, 8 thr; stopped with runM
 runO          final, full sign-off   +14.1    0        +7.0  0        37,777 9,575           8,021     68,153 trial c6be3c9, 12 thr; FAIL on recorded area; PASS with --record
-runP          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 8 thr; equal to runO; running
+runP          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 8 thr; stopped in round 2, no verdict
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last

@@ -135,8 +135,9 @@ What the flow does after placement (records `runs/route_run8.rst` and
   hold is closed, and passed 28 checks, but failed the check `record` on
   cell area: 9,574.8 um2 against `runK`'s recorded 9,332.3 (2.6% more,
   from 8,021 hold cells against 3,863). A second run with `--record`, which writes the
-  figures rather than comparing them, ended SIGNOFF PASS with 28 checks. `runP`'s second
-  round was running when this was written. A
+  figures rather than comparing them, ended SIGNOFF PASS with 28 checks. `runP` was
+  stopped in its second round's route when its session ended, with no
+  verdict; the release pair replaces it. A
   route of the changed nets alone stops on untouched SE pins, because the
   first route splits wires at router worker edges inside the SE pin's M2
   bar; joining those splits let it end clean in a probe, but it took
