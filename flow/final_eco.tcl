@@ -12,8 +12,13 @@
 # which share footprint and pins. No wire changes, so the route stands.
 #
 # Runs as the final report's PRE hook, ahead of the final database and DEF.
+#
+# The block's verdict after the swaps is taken one corner a session, at SS,
+# TT and FF on the committed SDC read after the SPEF (route_eco_extract.tcl,
+# as the post-route stage and sign-off time it), and not from this session.
 
 set block [ord::get_db_block]
+set ::final_eco_flow_dir [file dirname [file normalize [info script]]]
 
 # ------------------------------------------------------------------------------
 # Parasitics of the routed design
@@ -44,7 +49,116 @@ proc final_eco_extract { } {
 }
 
 final_eco_extract
+
+# The flow's SDC (6_1_fill.sdc) keeps the port budgets' reference registers
+# (at_mean_arrival) where the tree stage chose them, on unrouted wires. On
+# runQ's final database this session read hold at FF -0.96 ps on
+# u_packet_fifo.g_input[0].group_data[28] with it, where one-corner sessions
+# on the committed SDC read +2.14 ps, the post-route stage's own figure. The
+# SDC is read again here after the SPEF for the swaps. With both corners
+# loaded, at_mean_arrival takes the register nearest the mean at both, which
+# read +3.91 ps on the same pin, so this session is not the verdict either.
+set ::clock_tree_built 1
+read_sdc $::env(RUSE_ISH_SDC)
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# One session a corner
+# ------------------------------------------------------------------------------
+
+# Times the named database in RESULTS_DIR on 6_eco.spef at SS, TT and FF, one
+# openroad process each, side by side, and returns a dict: worst {corner
+# side} slack, misses {pin side corner slack ...} under 1 ps. The swaps change
+# no wire, so the SPEF serves a swapped database too.
+proc final_eco_corners { odb_name label } {
+  set summary   $::env(REPORTS_DIR)/6_eco_$label.timing
+  set endpoints $::env(REPORTS_DIR)/6_eco_$label.endpoints
+  set script    [file join $::final_eco_flow_dir route_eco_extract.tcl]
+  foreach corner {slow typical fast} {
+    file delete $summary.$corner $endpoints.$corner
+  }
+  set saved [dict create]
+  foreach {name value} [list ROUTE_ECO_ODB $odb_name \
+                             ROUTE_ECO_SPEF $::env(RESULTS_DIR)/6_eco.spef \
+                             ROUTE_ECO_SUMMARY $summary ROUTE_ECO_ENDPOINTS $endpoints \
+                             ROUTE_ECO_EXIT_SETUP_PS 1.0 ROUTE_ECO_EXIT_HOLD_PS 1.0] {
+    if { [info exists ::env($name)] } {
+      dict set saved $name $::env($name)
+    }
+    set ::env($name) $value
+  }
+  set threads [expr {max(1, $::env(NUM_CORES) / 3)}]
+  set jobs {}
+  foreach corner {slow typical fast} {
+    set corner_log $::env(LOG_DIR)/6_eco_time_${label}_$corner.log
+    lappend jobs "ROUTE_ECO_CORNER=$corner [info nameofexecutable] -no_init -threads $threads -exit $script > $corner_log 2>&1 & pids=\"\$pids \$!\""
+  }
+  set command "pids=''; [join $jobs {; }]; status=0; for pid in \$pids; do wait \$pid || status=1; done; exit \$status"
+  set failed [catch { exec bash -c $command } message]
+  foreach name {ROUTE_ECO_ODB ROUTE_ECO_SPEF ROUTE_ECO_SUMMARY ROUTE_ECO_ENDPOINTS \
+                ROUTE_ECO_EXIT_SETUP_PS ROUTE_ECO_EXIT_HOLD_PS} {
+    if { [dict exists $saved $name] } {
+      set ::env($name) [dict get $saved $name]
+    } else {
+      unset ::env($name)
+    }
+  }
+  if { $failed } {
+    utl::error FLW 880 "A timing session failed ($::env(LOG_DIR)/6_eco_time_${label}_*.log): $message"
+  }
+  set result [dict create worst {} misses {}]
+  foreach corner {slow typical fast} {
+    if { ![file exists $summary.$corner] } {
+      utl::error FLW 879 "The timing session at $corner wrote no summary ($summary.$corner)."
+    }
+    set in [open $summary.$corner]
+    while { [gets $in line] >= 0 } {
+      switch [lindex $line 0] {
+        worst {
+          lassign $line kind line_corner side slack
+          dict set result worst [list $line_corner $side] $slack
+        }
+        setup - hold {
+          lassign $line side line_corner pin slack
+          dict lappend result misses $pin $side $line_corner $slack
+        }
+        clock_slew {
+        }
+        default {
+          utl::error FLW 878 "Unparsed line in $summary.$corner: $line"
+        }
+      }
+    }
+    close $in
+  }
+  if { [dict size [dict get $result worst]] != 6 } {
+    utl::error FLW 877 "The timing summaries $summary.* lack a corner: [dict get $result worst]"
+  }
+  foreach corner {slow typical fast} {
+    utl::info FLW 882 [format "%s, %s (one session a corner): worst setup %.2f ps, worst hold %.2f ps." \
+                         $label $corner [dict get $result worst [list $corner setup]] \
+                         [dict get $result worst [list $corner hold]]]
+  }
+  return $result
+}
+
+# Worst setup and hold over the three corners
+proc final_eco_corner_worst { result } {
+  set setup ""
+  set hold ""
+  dict for {key slack} [dict get $result worst] {
+    lassign $key corner side
+    if { $side eq "setup" && ($setup eq "" || $slack < $setup) } {
+      set setup $slack
+    }
+    if { $side eq "hold" && ($hold eq "" || $slack < $hold) } {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+set corners_before [final_eco_corners 6_1_fill.odb before]
 
 # Slacks in ps, the SDC's unit
 proc final_eco_worst { side } {
@@ -360,25 +474,40 @@ if { $unrouted > 0 } {
   utl::error FLW 909 "$unrouted nets lost their wires in the threshold swaps."
 }
 
-lassign [final_eco_report "After the threshold swaps"] setup_after hold_after
+lassign [final_eco_report "After the threshold swaps (this session)"] setup_after hold_after
 utl::info FLW 908 [format "Port registers %.1f ps from the mean clock arrival after the swaps." \
                      [final_eco_port_spread $port_clock_pins]]
 foreach path [find_timing_paths -path_delay min -slack_max 0 \
                 -group_path_count 50 -endpoint_path_count 1] {
-  utl::warn FLW 916 [format "Hold miss left at %s: %.2f ps." \
+  utl::warn FLW 916 [format "Hold miss left at %s: %.2f ps (this session)." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
 foreach path [find_timing_paths -path_delay max -slack_max 0 \
                 -group_path_count 50 -endpoint_path_count 1] {
-  utl::warn FLW 917 [format "Setup miss left at %s: %.2f ps." \
+  utl::warn FLW 917 [format "Setup miss left at %s: %.2f ps (this session)." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
+# The verdict, one session a corner: on the database as it came if no swap
+# was kept, else on a copy of the swapped one
+if { $setup_swaps + $swaps == 0 } {
+  set corners_after $corners_before
+} else {
+  write_db $::env(RESULTS_DIR)/6_eco_swapped.odb
+  set corners_after [final_eco_corners 6_eco_swapped.odb after]
+}
+foreach {pin side corner slack} [dict get $corners_after misses] {
+  utl::warn FLW 881 [format "%s miss at %s, %s (one session a corner): %.2f ps." \
+                       [string totitle $side] $corner $pin $slack]
+}
+lassign [final_eco_corner_worst $corners_after] setup_after hold_after
 # The post-route stage has met its exit margins on the same wires, so a miss
 # here means that the two stages disagree, and the block is not handed on.
 if { $setup_after < 1.0 || $hold_after < 1.0 } {
-  utl::error FLW 956 [format "Setup %.2f ps or hold %.2f ps is under 1 ps after the final stage." \
+  utl::error FLW 956 [format "Setup %.2f ps or hold %.2f ps is under 1 ps after the final stage (one session a corner)." \
                         $setup_after $hold_after]
 }
+utl::info FLW 876 [format "Final stage met: worst setup %.2f ps and worst hold %.2f ps over SS, TT and FF (one session a corner)." \
+                     $setup_after $hold_after]
 
 # Slew and load limits, and clock pins against sign-off's 60 ps at TT (about
 # 76 ps at the slow corner), for the record; a swap cannot mend these.
