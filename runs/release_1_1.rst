@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------------
 .. release_1_1.rst
-.. Release 1.1: two clean builds of bf784dc, runK and runL
+.. Release 1.1: clean builds of bf784dc (runK, runL), b931fda (runQ, runR) and f15116c (runS, runT)
 .. ----------------------------------------------------------------------------
 
 ===========================================================
@@ -247,3 +247,104 @@ Views are build results and are not committed.
 * Sign-off's hold at FF is below the flow's own (``runK``: +3.38 against
   +4.27 ps), on input-port paths, as in ``runJ``; the flow's 2 ps exit
   margin covers that, and the difference was not traced further.
+
+8. Second attempt at the release: ``runQ`` and ``runR`` (b931fda)
+=================================================================
+
+After the post-route stage was changed (record ``route_run9.rst``), two
+clean clones of b931fda, each with its own empty build folder in the build
+cache, were started together at 21:21 on this host (15 cores, 47 GB, 16 GB
+swap file) with ``make all``: ``runQ`` at 8 threads and ``runR`` at 7.
+Wall times and peak memory are from each stage's log (ORFS' ``Elapsed
+time`` and ``Peak memory`` lines).
+
+============================================== ==================================== ========================================
+Stage, figure                                  ``runQ`` (8 threads)                 ``runR`` (7 threads)
+============================================== ==================================== ========================================
+Synthesis to detailed placement (wall time)    7 min 1 s, 1.5 GB at most            7 min 6 s, 1.5 GB at most
+Tree stage (wall time)                         4 min 59 s, 1.55 GB                  5 min 0 s, 1.55 GB
+Global route: slew buffers, hold buffers       168 (87 nets), 556                   169 (88 nets), 565
+Global route (wall time)                       8 min 44 s, 2.47 GB                  10 min 7 s, 2.47 GB
+First route: violations by pass                37,751, 8,399, 7,839, 448, 34, 8,    37,777, 8,568, 7,462, 374, 17, 8, 8,
+                                               8, 0                                 2, 0
+First route (wall time, peak memory)           1 h 8 min 51 s, 17.7 GB              1 h 14 min 8 s, 17.4 GB
+After the first route: setup SS; hold SS, TT,  -34.55; -13.69, -8.15, -8.82         -21.01; -11.23, -10.94, -15.15
+FF (ps)
+Round 1: margins (setup, hold); swaps; delay   7.60, 13.50; 16; 4,582; 5 pins       7.60, 13.50; 3; 4,295; 8 pins
+cells; pins mended on their branch
+Round 1 route: violations by pass              38,192, 8,859, 7,844, 432, 15, 3,    39,004, 8,783, ... (as ``runO``),
+                                               3, 0                                 0 at the end
+After round 1: setup SS; hold SS, TT, FF (ps)  +13.75; +15.99, +7.85, +2.14         +7.04; +11.86, +5.35, -1.64
+Movement measured (FLW-0887)                   setup 6.89 ps, hold 11.50 ps         --
+Round 2                                        not needed: met in 1 round           354 delay cells; stopped by hand in
+                                               (FLW-0954)                           its route (below)
+Post-route stage (wall time, peak memory)      1 h 9 min 28 s, 19.8 GB              --
+Hold buffers and delay cells                   7,945                                --
+Final stage                                    FLW-0956, build stopped              not reached
+============================================== ==================================== ========================================
+
+The two builds part at global routing, as ``runK`` and ``runL`` did, and
+each repeats one of them up to the first route: ``runQ`` (8 threads) gave
+``runL``'s repair and ``runL``'s first route pass for pass, ``runR`` (7
+threads) ``runK``'s repair and the first route of the trials ``runM`` to
+``runP``. In the session before, a clone at 8 threads had taken ``runK``'s
+path, so the parting does not follow the thread count alone; its cause was
+not looked into. ``runR``'s first round repeated ``runO``'s figure for
+figure.
+
+On ``runL``'s first route, where the stage of bf784dc stopped after four
+rounds, the stage of b931fda **closed in one round** with 0 router
+violations. ``runQ`` then **stopped in the final stage** at 00:02:40,
+after 2 h 41 min 49 s, with FLW-0956: ``Setup 13.75 ps or hold -0.96 ps
+is under 1 ps after the final stage``, at
+``u_packet_fifo.g_input[0].group_data[28]`` (input ``pkt_in_tdata``, FF).
+
+**Cause.** The final stage (``flow/final_eco.tcl``) timed both corners in
+one session on the flow's SDC, whose port budgets count from the reference
+register that ``at_mean_arrival`` chose at the tree stage, on unrouted
+wires. The post-route stage already timed each corner in a session of its
+own on the committed SDC read after the SPEF, as sign-off does. Probe
+sessions on ``runQ``'s filled database with the final stage's own SPEF:
+
+=============================================================== ==================
+Session                                                         Hold at FF on that
+                                                                pin (worst, ps)
+=============================================================== ==================
+Final stage as it was: both corners, flow SDC                   -0.96
+Both corners, committed SDC read again after the SPEF           +3.91
+One session a corner, committed SDC after the SPEF              +2.14
+(``route_eco_extract.tcl``, the post-route stage's figure)
+=============================================================== ==================
+
+With both corners loaded, ``at_mean_arrival`` takes the register nearest
+the mean at both corners; with one, the register nearest at that corner,
+which is what sign-off reads. So neither two-corner reading is sign-off's.
+
+**Fix (f15116c).** The final stage reads the committed SDC again after the
+SPEF for its swaps, and its verdict is timed one session a corner at SS,
+TT and FF on the database as it came (or on a copy of the swapped one),
+through the post-route stage's own timing script (FLW-0882, FLW-0881,
+FLW-0876); FLW-0956 now judges those figures. Tried on ``runQ``'s saved
+post-route database in a clone of f15116c (``runQfx``: ``make
+orfs-do-finish orfs-do-gds`` at 8 threads, 2 min): final stage met,
+worst setup +13.75 ps and hold +2.14 ps over the three corners, no swap
+kept. Three probe runs of the changed hook on the same database: with the
+setup margin raised to 20 ps it kept 4 setup swaps and timed the swapped
+copy one session a corner (setup +21.45 ps at SS, the session's own
++21.44 ps); with the hold target raised to 4.5 ps it kept none; with its
+threshold raised from 1 to 3 ps, FLW-0956 stopped it (exit 2) on
++2.14 ps of hold, so the check is seen to fail.
+
+``runR`` was stopped by hand at 00:33, in its second round's route, to
+give the host's cores to the new pair; its round 1 had left hold at FF
+at -1.64 ps on 6 input-port endpoints, as ``runO``'s did, and its second
+round had put in ``runO``'s 354 delay cells.
+
+9. Third attempt: ``runS`` and ``runT`` (f15116c)
+=================================================
+
+Two clean clones of f15116c, each with its own empty build folder in the
+build cache, were started together at 00:36 with ``make all``: ``runS``
+at 8 threads and ``runT`` at 7. They were still building when this
+record was written; their figures, sign-off and own checks follow in this
+section once they have run.

@@ -340,20 +340,20 @@ or over the exit margins and reported no pin left without a fix
 
 Its figures beside ``runK``'s (release 1.1 attempt) and the flow's own:
 
-================================ ============== ============== ===============
-Figure                           ``runK``       ``runO``       ``runO``, flow
-================================ ============== ============== ===============
-Setup SS (ps)                    +8.56          +14.13         +14.13
+================================ ============== =============== ===============
+Figure                           ``runK``       ``runO``        ``runO``, flow
+================================ ============== =============== ===============
+Setup SS (ps)                    +8.56          +14.13          +14.13
 Hold SS, TT, FF (ps), both modes +8.55, +4.90,  +15.15, +14.62, +15.15, +14.62,
-                                 +3.38          +6.99          +6.99
-Cell area (um2)                  9,332.3        9,574.8        --
-Hold buffers and delay cells     3,863          8,021          8,021
-Power at SS (mW)                 84.77          84.88          --
-Leakage (mW)                     2.78           2.79           --
-IR drop                          2.71%          2.71%          --
-Port skew (ps)                   32.8           33.0           --
-Clock slew at TT (ps)            35.2           36.9           --
-================================ ============== ============== ===============
+                                 +3.38          +6.99           +6.99
+Cell area (um2)                  9,332.3        9,574.8         --
+Hold buffers and delay cells     3,863          8,021           8,021
+Power at SS (mW)                 84.77          84.88           --
+Leakage (mW)                     2.78           2.79            --
+IR drop                          2.71%          2.71%           --
+Port skew (ps)                   32.8           33.0            --
+Clock slew at TT (ps)            35.2           36.9            --
+================================ ============== =============== ===============
 
 The flow's timing sessions and sign-off now agree at every corner, the
 input-port paths at FF included, where the flow had read 0.9 ps better

@@ -35,6 +35,14 @@ sign-off (record `runs/release_1_1.rst`). The post-route stage has since
 been changed (record `runs/route_run9.rst`). Of its trials from saved
 first routes, which are not a release, `runO` closed the stage in two
 rounds, with sign-off slacks of +14.13 ps setup and +6.99 ps hold.
+A second pair of clean builds, of b931fda, did not make the release:
+`runQ` (8 threads) closed the post-route stage in one round and then
+stopped in the final stage (FLW-0956), whose own timing read hold at FF
+3.1 ps worse than one session a corner on the committed SDC, as sign-off
+times it; `runR` (7 threads) was stopped by hand. The final stage now
+judges one session a corner (f15116c), and a third pair of clean builds
+of f15116c, `runS` and `runT`, was building when this was written (record
+`runs/release_1_1.rst`, sections 8 and 9).
 
 ## Targets and results
 
@@ -83,9 +91,25 @@ scan chains ordered by clock branch, and, on `runK`'s routed design
 (release 1.1, bf784dc), detailed routing, DRC, LVS, setup and hold at
 every corner in both modes, output hold, port skew, clock and data slew,
 IR drop, and the hand-off views with a check for each. The pending list
-(`signoff/pending`) is empty. Open: a second clean build that passes, and
-so release 1.1 (`runL` stopped on hold after four post-route rounds), and
-post-route rounds that close on any first route.
+(`signoff/pending`) is empty. Open: release 1.1, which needs two clean
+builds of one commit that both pass (`runL` stopped on hold after four
+post-route rounds at bf784dc; `runQ` in the final stage at b931fda; the
+pair `runS` and `runT` of f15116c was building when this was written).
+
+Known weaknesses of the post-route stage, listed and not yet fixed:
+
+* A delay cell at an input-port flip-flop sharpens the slew at its D pin
+  and so raises its hold time, which the repair's own timing does not
+  see, since it has no parasitics for the new nets: round 1 leaves such
+  endpoints short (`runO` and `runR`: -1.64 ps at FF on 6 endpoints after
+  round 1; record `runs/route_run9.rst`, section 3).
+* The hold movement is not shown to be bounded: in `runO`'s second round
+  an untouched endpoint near the margin moved 11.32 ps at FF against the
+  11.5 ps allowed.
+* The margins cost hold cells: 8,021 hold buffers and delay cells in
+  `runO` and 7,945 in `runQ`, against `runK`'s 3,863.
+* The route of only the changed nets is not in the flow; each round
+  routes the whole block again from its guides (about 55 min).
 
 Margins of `runK` to know: hold at FF passes by +3.38 ps, on the input
 path `res_meta[122]` to `u_lookup.meta_e0[122]`, and setup at SS by
@@ -143,7 +167,12 @@ What the flow does after placement (records `runs/route_run8.rst` and
   bar; joining those splits let it end clean in a probe, but it took
   28 min with nothing to route, and it is not in the flow.
 * The final stage swaps thresholds for what is left (`flow/final_eco.tcl`)
-  and stops if setup or hold is under 1 ps; in `runK` it kept no swap.
+  and stops if setup or hold is under 1 ps at SS, TT or FF, timed one
+  session a corner on the committed SDC read after the SPEF, as the
+  post-route stage and sign-off time it (since f15116c; until then it
+  timed both corners in one session on the tree stage's reference
+  registers, which read hold at FF 3.1 ps worse than that on `runQ`). In
+  `runK` it kept no swap.
 
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
