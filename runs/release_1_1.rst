@@ -335,6 +335,31 @@ copy one session a corner (setup +21.45 ps at SS, the session's own
 threshold raised from 1 to 3 ps, FLW-0956 stopped it (exit 2) on
 +2.14 ps of hold, so the check is seen to fail.
 
+``signoff run signoff/ruse_ish.toml -j 4 --out build/signoff/runQfx`` on
+``runQfx`` (32 min, beside the new pair's first stages) read the flow's
+one-corner figures to the hundredth of a ps:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1049 s
+   PASS  clocks       16 of 16 items passed, 1769 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail cell_area_um2: 9569.7, recorded as 9332.3 (within 187)
+   SIGNOFF FAIL ruse_ish (not signed off): 28 passed; failed: record;
+     not applicable: lock, frozen, antenna, rebuilt, levels
+
+Setup at SS +13.75 ps; hold at SS, TT and FF +15.99, +7.85 and +2.14 ps
+in both modes, all three on ``pkt_in_tdata[28]`` to
+``u_packet_fifo.g_input[0].group_data[28]``; output hold at FF +21.0 ps;
+port skew 36.3, 25.2 and 24.2 ps at SS, TT and FF (limit 47.15); clock
+slew at TT 32.6 ps; IR drop 2.68% (VDD) and 2.58% (VSS); power 84.89 mW,
+leakage 2.79 mW; 68,077 placed cells, 9,569.7 um2 of cell area; 0 judged
+DRC markers in the default draw. The record check compares with
+``runK``'s figures, which ``runs/signoff.csv`` still holds, as for
+``runO``. ``runQfx`` is a trial from a saved post-route database, not a
+clean build, and the lock was not compared (its clone has no locked
+limits beside it).
+
 ``runR`` was stopped by hand at 00:33, in its second round's route, to
 give the host's cores to the new pair; its round 1 had left hold at FF
 at -1.64 ps on 6 input-port endpoints, as ``runO``'s did, and its second

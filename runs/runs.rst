@@ -43,6 +43,11 @@ runM          post-route, round 1    +10.3    0        -0.5  0        37,777 -- 
 runN          post-route, round 1    --       --       --    0        37,777 --              --        --     trial eb4ca30, 8 thr; stopped with runM
 runO          final, full sign-off   +14.1    0        +7.0  0        37,777 9,575           8,021     68,153 trial c6be3c9, 12 thr; FAIL on recorded area; PASS with --record
 runP          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     trial c6be3c9, 8 thr; stopped in round 2, no verdict
+runQ          final stage, stopped   +13.8    0        +2.1  0        37,751 --              7,945     --     release 1.1 try, b931fda, 8 thr; post-route met in 1 round; FLW-0956
+runR          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     release 1.1 try, b931fda, 7 thr; equal to runO; stopped by hand
+runQfx        final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 final stage of f15116c on runQ; FAIL on recorded area only
+runS          building               --       --       --    --       --     --              --        --     release 1.1 try, f15116c, 8 thr
+runT          building               --       --       --    --       --     --              --        --     release 1.1 try, f15116c, 7 thr
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -72,4 +77,6 @@ clean builds of one commit at 12 and 8 threads, the release verdict, the
 own checks and three DRC draws), and the record of the post-route trials
 ``runM`` to ``runP`` (margins sized to a route's movement, delay cells on a
 short path's branch, per-corner timing on the committed SDC, and the
-incremental route's stop traced).
+incremental route's stop traced); the record of release 1.1 also holds
+the later attempts ``runQ`` and ``runR`` (b931fda), the final stage's fix
+tried as ``runQfx``, and ``runS`` and ``runT`` (f15116c).
