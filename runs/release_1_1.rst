@@ -370,6 +370,26 @@ round had put in ``runO``'s 354 delay cells.
 
 Two clean clones of f15116c, each with its own empty build folder in the
 build cache, were started together at 00:36 with ``make all``: ``runS``
-at 8 threads and ``runT`` at 7. They were still building when this
-record was written; their figures, sign-off and own checks follow in this
-section once they have run.
+at 8 threads and ``runT`` at 7, while ``runQfx``'s sign-off (4 threads)
+ran beside their first stages. Both took ``runL``'s and ``runQ``'s path
+through global routing (168 slew buffers in 87 nets, 556 hold buffers),
+so at 7 threads ``runT`` did not repeat ``runR``: the repair at global
+routing does not give one result a thread count on this host, and the
+cause was not looked into. Both first routes equal ``runQ``'s pass for
+pass (37,751, 8,399, 7,839, 448, 34, 8, 8, 0), as do their timing after it
+and their first rounds' edits (16 swaps, 4,582 delay cells).
+
+============================================== ==================================== ========================================
+Stage (wall time, peak memory)                 ``runS`` (8 threads)                 ``runT`` (7 threads)
+============================================== ==================================== ========================================
+Tree stage                                     5 min 47 s, 1.57 GB                  5 min 42 s, 1.55 GB
+Global route                                   10 min 27 s, 2.47 GB                 10 min 35 s, 2.47 GB
+First route                                    1 h 8 min 3 s, 17.5 GB               1 h 16 min 5 s, 17.3 GB
+============================================== ==================================== ========================================
+
+When this record was written, both were in their first post-route
+round's route; the session's end stops them there, and each resumes from
+its saved first route. Their post-route stage, final stage, views,
+sign-off (``--record`` on the first to finish, plain ``signoff run`` on
+the other against that record, ``--release``), own checks and DRC draws
+have not run yet.
