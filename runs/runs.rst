@@ -46,8 +46,8 @@ runP          post-route, round 2    +7.0     0        -1.6  0        37,777 -- 
 runQ          final stage, stopped   +13.8    0        +2.1  0        37,751 --              7,945     --     release 1.1 try, b931fda, 8 thr; post-route met in 1 round; FLW-0956
 runR          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     release 1.1 try, b931fda, 7 thr; equal to runO; stopped by hand
 runQfx        final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 final stage of f15116c on runQ; FAIL on recorded area only
-runS          post-route, round 1    -34.6    --       -13.7 0        37,751 --              --        --     release 1.1 try, f15116c, 8 thr; equal to runQ so far; resumes
-runT          post-route, round 1    -34.6    --       -13.7 0        37,751 --              --        --     release 1.1 try, f15116c, 7 thr; equal to runQ so far; resumes
+runS          post-route, round 1    -34.6    --       -8.8  0        37,751 --              --        --     release 1.1 try, f15116c, 8 thr; equal to runQ so far; resumes
+runT          post-route, round 1    -34.6    --       -8.8  0        37,751 --              --        --     release 1.1 try, f15116c, 7 thr; equal to runQ so far; resumes
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
