@@ -3,11 +3,32 @@
 .. Release 1.1: clean builds of bf784dc (runK, runL), b931fda (runQ, runR) and f15116c (runS, runT)
 .. ----------------------------------------------------------------------------
 
-===========================================================
-Run record: release 1.1, clean builds ``runK`` and ``runL``
-===========================================================
+=========================
+Run record: release 1.1
+=========================
 
-Release 1.1 is commit bf784dc. Two clean clones of it, each with its own
+Release 1.1 is signed off on the third pair of clean builds, ``runS`` and
+``runT``, two clean clones of f15116c built side by side on this host at 8
+and 7 threads (section 10). ``signoff run signoff/ruse_ish.toml --record``
+on ``runS``, the first to finish, ended SIGNOFF PASS and wrote
+``runs/signoff.csv``, committed as 22908b5; plain ``signoff run`` on
+``runT`` against that record ended SIGNOFF PASS; and ``signoff run
+signoff/ruse_ish.toml --release``, from the working checkout at 22908b5
+with ``build/`` linked to ``runS``'s build folder and the locked limits
+beside it, ended **SIGNOFF PASS**. The commits between f15116c and
+22908b5 change only run records and ``runs/signoff.csv``, none of the
+flow's or the design's inputs.
+
+Sections 1 to 7 are the first attempt, ``runK`` and ``runL`` of bf784dc,
+which did not meet the release's condition because ``runL`` stopped in
+its post-route stage; section 8 is the second, ``runQ`` and ``runR`` of
+b931fda, which stopped in the final stage; sections 9 and 10 are the
+third, the release.
+
+First attempt: ``runK`` and ``runL`` (bf784dc)
+==============================================
+
+The first attempt was commit bf784dc. Two clean clones of it, each with its own
 empty build folder on this host, were built side by side from synthesis to
 GDS and views, both started at 07:44 on the same day: ``runK`` at 12
 threads (``make all FLOW_THREADS=12 NUM_CORES=12``) and ``runL`` at 8
@@ -20,10 +41,10 @@ post-route stages peaking together (neither used it: swap in use stayed at
 ``signoff run signoff/ruse_ish.toml --release -j 12 --out
 build/signoff/release``, from the working checkout at bf784dc with
 ``build/`` linked to ``runK``'s folder and the locked limits beside it,
-ended **SIGNOFF PASS**, 30 checks passed, the lock check among them.
-**Release 1.1 is not signed off**: the second build, ``runL``, stopped in
+ended SIGNOFF PASS, 30 checks passed, the lock check among them.
+That attempt was not a release: the second build, ``runL``, stopped in
 its post-route stage (FLW-0950) with hold under the exit margin after the
-four rounds allowed (section 2), so the pair does not meet the release's
+four rounds allowed (section 2), so the pair did not meet the release's
 condition of two passing clean builds.
 Frozen, antenna, rebuilt and levels had nothing to judge: the configuration
 freezes nothing, the kit has no antenna rules, no rebuilt view is listed,
@@ -126,8 +147,8 @@ SS under the margin again, and two pins had no room for a delay cell.
 The cause is the one seen in ``runJ``'s first round, that a round's delay
 cells are judged only on the next round's full route; it was not fixed.
 
-3. Release report
-=================
+3. Release run of ``runK``
+==========================
 
 Excerpt of the release run's output:
 
@@ -165,8 +186,8 @@ logic 9.94 mW (clock network 2.71, registers 3.27, combinational 3.96);
 leakage, counted within those, 2.78 mW. The SRAM figure is only what their
 Liberty and the configured macro power state, so power is an estimate.
 
-4. Own checks on the release build
-==================================
+4. Own checks on ``runK``
+=========================
 
 Each ran in ``runK``'s clone on its build folder, one after the other, at 4
 threads; every one passed (exit 0):
@@ -194,8 +215,8 @@ Target                       Result
 ``make picture``             ``runs/layout_routed.png``
 ============================ ================================================================
 
-5. Other DRC draws
-==================
+5. Other DRC draws on ``runK``
+==============================
 
 Sign-off's DRC runs the deck on 88 of the die's 440 windows (a grid of 40
 columns of about 9.9 um by 11 rows of about 9.3 um, each drawn with a
@@ -220,8 +241,8 @@ appeared in seeds 2 and 3 and not in the default draw; LIG.LISD.S.7 and
 LIG.SDT.S.8 in the default draw and seed 2 only. No marker was judged, so
 none is a listed miss.
 
-6. Hand-off views
-=================
+6. Hand-off views of ``runK``
+=============================
 
 ``make views`` ran within ``runK``'s ``make all`` (the target ``all`` is
 ``final views``) and wrote the 14 files of ``build/ruse_ish/views/``:
@@ -231,8 +252,8 @@ none is a listed miss.
 ``ruse_ish_{func,shift}.sdc`` and ``ruse_ish_{func,shift}_resolved.sdc``.
 Views are build results and are not committed.
 
-7. Not run, and left alone
-==========================
+7. Not run in the first attempt, and left alone
+===============================================
 
 * The DRC deck checked 171 of the 440 windows over the three draws; the
   rest of the die was not checked.
@@ -387,9 +408,229 @@ Global route                                   10 min 27 s, 2.47 GB             
 First route                                    1 h 8 min 3 s, 17.5 GB               1 h 16 min 5 s, 17.3 GB
 ============================================== ==================================== ========================================
 
-When this record was written, both were in their first post-route
-round's route; the session's end stops them there, and each resumes from
-its saved first route. Their post-route stage, final stage, views,
-sign-off (``--record`` on the first to finish, plain ``signoff run`` on
-the other against that record, ``--release``), own checks and DRC draws
-have not run yet.
+Both were stopped together at 02:35, in their first post-route round's
+route, when the working session ended; section 10 gives how each resumed
+and what followed.
+
+10. Release: ``runS`` and ``runT`` (f15116c), resumed and signed off
+====================================================================
+
+Each build was resumed at 02:35:10 in its own clone with the command that
+had started it (``make all FLOW_THREADS=8 NUM_CORES=8`` for ``runS``,
+``FLOW_THREADS=7 NUM_CORES=7`` for ``runT``), on its own build folder, with
+nothing in the clone changed: make found every stage up to the first
+route (``5_2_route.odb``) up to date and ran again the post-route stage,
+whose run had been stopped, and all after it. The post-route stage starts
+from the saved first route and its own inputs only, so the resumed
+stage is the stage that a build without the stop would have run; the
+figures below show it repeating ``runQ``'s stage exactly. ``runS``
+ended at 04:11:17 (exit 0, 1 h 36 min 7 s after the resume, 20.8 GB at
+most), ``runT`` at 04:18:58 (exit 0, 1 h 43 min 48 s, 20.6 GB).
+
+============================================== ==================================== ========================================
+Stage, figure                                  ``runS`` (8 threads)                 ``runT`` (7 threads)
+============================================== ==================================== ========================================
+Synthesis to detailed placement (wall time)    8 min 23 s, 1.48 GB at most          8 min 28 s, 1.48 GB at most
+Tree stage                                     5 min 47 s, 1.57 GB                  5 min 42 s, 1.55 GB
+Global route: slew buffers, hold buffers       168 (87 nets), 556                   168 (87 nets), 556
+Global route (wall time)                       10 min 27 s, 2.47 GB                 10 min 35 s, 2.47 GB
+First route: violations by pass                37,751, 8,399, 7,839, 448, 34, 8,    the same
+                                               8, 0
+First route (wall time, peak memory)           1 h 8 min 3 s, 17.5 GB               1 h 16 min 5 s, 17.3 GB
+After the first route: setup SS; hold SS, TT,  -34.55; -13.69, -8.15, -8.82         the same
+FF (ps)
+Round 1: margins (setup, hold); swaps; delay   7.60, 13.50; 16; 4,582; 5 pins       the same
+cells; pins mended on their branch
+Round 1 route: violations by pass              38,192, 8,859, 7,844, 432, 15, 3,    the same
+                                               3, 0 (one attempt)
+After round 1 (one session a corner): setup    +13.75; +15.99, +7.85, +2.14         the same
+SS; hold SS, TT, FF (ps)
+Movement measured (FLW-0893, untouched         setup SS 6.89 (7 endpoints); hold    the same
+endpoints near the margin, largest loss, ps)   SS 3.50, TT 7.09, FF 10.57
+Movement allowed from here on (FLW-0887)       setup 6.89 ps, hold 11.50 ps         the same
+Post-route stage: end                          met in 1 round (FLW-0954)            met in 1 round (FLW-0954)
+Post-route stage, resumed (wall time, peak     1 h 13 min 42 s, 19.8 GB             1 h 24 min 8 s, 19.7 GB
+memory)
+Hold buffers and delay cells                   7,945                                7,945
+Final stage: swaps kept; verdict (FLW-0876)    0; setup +13.75, hold +2.14 ps       0; setup +13.75, hold +2.14 ps
+Final stage, fill and GDS (wall time)          8 min 34 s                           7 min 54 s
+Views (wall time)                              13 min 48 s                          11 min 42 s
+============================================== ==================================== ========================================
+
+The two builds gave one layout. Their 6_final.def and 6_final.v are
+equal byte for byte, and klayout's LayoutDiff found their final GDS (and
+the GDS views) equal; of the views, the LEF, both netlists, the three
+Liberty files and both mode SDCs are equal byte for byte, the SPEF files
+differ only in their date line, and the resolved SDCs only in the order
+of four ``set_timing_derate`` lines. The 72 lines of the post-route and
+final stages' own messages (FLW) are the same in both logs. Both repeat
+``runQ`` from global routing to the end of the post-route stage, and
+``runQfx``'s final stage.
+
+Sign-off runs, each with its own ``--out``:
+
+========================= ==================================================================
+Run                       What it was
+========================= ==================================================================
+``runS`` record           ``signoff run signoff/ruse_ish.toml --record -j 8 --out
+                          build/signoff/record``, from the working checkout with
+                          ``build/`` linked to ``runS``'s folder, 04:11 to 04:32
+                          (20 min 39 s, 7.8 GB at most): SIGNOFF PASS, 29 passed (record
+                          not applicable: it wrote ``runs/signoff.csv``, committed as
+                          22908b5)
+``runT`` sign-off         ``signoff run signoff/ruse_ish.toml -j 7 --out
+                          build/signoff/plain`` in ``runT``'s clone, fast-forwarded to
+                          22908b5 for the record, 04:32 to 04:59 (27 min): SIGNOFF PASS,
+                          29 passed, record compared and passed (21 of 21 items); lock
+                          not applicable (that clone has no locked limits beside it)
+``runS`` release          ``signoff run signoff/ruse_ish.toml --release -j 8 --out
+                          build/signoff/release`` from the working checkout at 22908b5,
+                          ``build/`` linked to ``runS``'s folder, 04:32 to 04:56 (23 min 52
+                          s, beside ``runT``'s run): SIGNOFF PASS, 30 passed, lock and
+                          record among them
+========================= ==================================================================
+
+
+The three runs read the same 104 figures, to the last digit, but for the
+bench's own wall time (``rtl_simulation_s``). Excerpt of the release
+run's output (notes left out):
+
+::
+
+    signoff 1.6d: ruse_ish (block, asap7); logs in .../relS/build/signoff/release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 226 s
+    PASS  slack        42 of 42 items passed, 517 s
+    PASS  drc          3 of 3 items passed, 1192 s
+    PASS  clocks       16 of 16 items passed, 1406 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS ruse_ish: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Sign-off figures, the same in ``runS``'s record and release runs and in
+``runT``'s run:
+
+============================================== ==========================================================
+Figure                                         ``runS`` and ``runT``
+============================================== ==========================================================
+Setup, func, SS, TT, FF                        +13.75, +177.27, +235.03 ps
+Hold, func and shift, SS, TT, FF               +15.99, +7.85, +2.14 ps
+Output hold, SS, TT, FF                        +59.9, +35.9, +21.0 ps
+Port registers from the mean (core_clk), SS,   36.3, 25.2, 24.2 ps (limit 47.15), 0 of 1,376 over
+TT, FF
+Clock slew at TT                               32.6 ps (limit 60)
+Signal slew, capacitance                       269 ps at SS (limit 320); 13.6 of 23.04 fF at FF
+IR drop, VDD and VSS                           2.68% (16.9 mV), 2.58% (16.2 mV)
+Power, workload, SS                            84.89 mW: SRAMs 74.83, clock 2.71, registers 3.26,
+                                               combinational 4.09; leakage 2.79 of the total
+Placed cells, cell area, utilisation           68,077; 9,569.7 um2; 49.0%
+Wire length, vias                              643,178 um, 832,771
+Router violations, DRC judged markers          0, 0 (45,140 stock-rule markers, not judged)
+============================================== ==========================================================
+
+Worst paths:
+
+============== ========== ==================================================== ==========================================================
+Check          Slack      Start                                                End
+============== ========== ==================================================== ==========================================================
+Setup SS func  +13.75 ps  ``u_header_fifo.read_pointer[0]$_SDFFE_PN0P_/QN``    ``u_output_stage.g_main[0].group_data[12]$_DFF_P_/D``
+Setup TT func  +177.3 ps  ``pkt_in_tvalid``                                    ``u_packet_fifo.g_input[0].u_input_gate.u_icg/ENA``
+Setup FF func  +235.0 ps  ``pkt_in_tvalid``                                    ``u_packet_fifo.g_input[0].u_input_gate.u_icg/ENA``
+Setup SS shift +5,387 ps  ``fab_rst_n``                                        ``u_lookup.fm_write_e2[11]$_SDFF_PN0_/D``
+Hold SS, TT,   +15.99,    ``pkt_in_tdata[28]``                                 ``u_packet_fifo.g_input[0].group_data[28]$_DFF_P_/D``
+FF             +7.85,
+               +2.14 ps
+Output hold FF +21.0 ps   ``u_output_stage.g_main[1].group_keep[5]$_DFF_P_``   ``pkt_out_tkeep[13]``
+============== ========== ==================================================== ==========================================================
+
+Own checks
+----------
+
+Each ran in ``runS``'s clone on its build folder, one after the other at 4
+threads, beside ``runS``'s record run; ``make scan-shift`` ran in
+``runT``'s clone as well. Every one passed (exit 0):
+
+============================ ================================================================
+Target                       Result
+============================ ================================================================
+``make scan-shift``          ``SCAN PASS 16 chains, 1448 cycles`` in ``runS`` and in
+                             ``runT``; its cut chain 5 failed as it must in each
+``make fourstate``,          FOURSTATE PASS; the planted fault failed as it must
+``fourstate-demo``
+``make check-reset-tree``,   RESET_TREE PASS, 6 asynchronous flip-flops reach 3 output ports
+``check-reset-tree-demo``    and no synchronous input; the planted fault failed as it must
+``make check-layout``        M6 8.65%, M7 24.48% of tracks (limits 15%, 25%); SLVT 1,458 of
+                             68,077 cells, 2.14% (limit 35%); no shape above M7; port
+                             registers 36.3 ps (SS) and 24.2 ps (FF) from the mean
+``make check-layout-demo``   each check failed on its damaged copy
+``make report-track-share``, ``runs/track_share.rpt`` and ``runs/gds_layers.rpt`` written
+``report-gds-layers``,       again, equal to the committed files byte for byte; the demo
+``report-demo``              failed both on their damaged copies
+``make views-check``         every view passed (GDS 156 cells; 68,091 instances; 136,182
+                             supply pins; 69,308 nets in each SPEF; clock-to-output at TT 73%
+                             and at FF 57% of SS)
+``make views-check-demo``    each check failed on its damaged view
+``make picture``             ``runs/layout_routed.png``
+============================ ================================================================
+
+DRC draws
+---------
+
+Sign-off's DRC runs the deck on 88 of the die's 440 windows, drawn by a
+seed. Besides the default draw of the record and release runs, six draws
+ran on ``runS``'s final GDS, each as ``signoff run signoff/ruse_ish.toml
+--only drc --seed N -j 3 --out build/signoff/drc_seedN`` from the working
+checkout (SIGNOFF PARTIAL, drc passed in each; 12 to 16 min each, four
+side by side): seeds 4, 5, 6 and 7, new, and seeds 2 and 3 again, drawn
+on ``runK`` before, so that their windows could be counted with the new
+ones. ``make drc-windows DRC_DIR=build/signoff/<run>/drc`` listed each
+draw's windows and counted its markers by rule and window (exit 0 on
+each):
+
+======================== ======= ============= =================================== ======================
+Draw                     Windows Judged        Stock-rule markers (not judged)     Rules with markers
+                                 markers
+======================== ======= ============= =================================== ======================
+default (record run)     88      0             45,140                              17
+``--seed 2``             88      0             43,974                              17
+``--seed 3``             88      0             45,667                              15
+``--seed 4``             88      0             42,744                              15
+``--seed 5``             88      0             45,279                              16
+``--seed 6``             88      0             45,041                              16
+``--seed 7``             88      0             44,453                              16
+======================== ======= ============= =================================== ======================
+
+Counted by the grid cell (40 columns by 11 rows over the die) that holds
+each listed window's centre, the seven draws cover **230 distinct windows
+of the 440**; the four new seeds alone cover 195, and the default draw
+with seeds 2 and 3 covers 171, the count found on ``runK``, so a seed
+draws the same windows on both layouts. The other 210 windows were not
+checked by any draw. Every marker lies in one of 18 rules that the
+command counts as rules that stock blocks break too, and none was
+judged, so none is a listed miss. Of those rules, GATE.S.1 appeared only
+in seed 5's draw, LIG.SDT.S.8 only in the default draw and seed 2, and
+LIG.LISD.S.7 in the default draw and seeds 2, 6 and 7; the other 15 in
+every draw. The markers' cause was not traced further than the command's
+own grouping of them.
+
+Not run, and left alone
+-----------------------
+
+* The DRC deck checked 230 of the 440 windows over seven draws; the other
+  210 windows were not checked.
+* Own checks other than ``make scan-shift`` ran on ``runS`` only; ``runT``
+  gives the same layout (equal DEF, netlist and GDS compare), which was
+  taken in place of running them twice.
+* ``runT``'s sign-off compared no lock, since its clone has no locked
+  limits beside it; the release run on ``runS`` compared them.
+* Both builds were stopped once, in the post-route stage's route, by the
+  end of a working session, and resumed from their saved first routes;
+  neither ran from synthesis to views without that stop.
+* FLW-0969 and FLW-0957 have still not been seen to fire in any build.
+* The repair at global routing still does not give one result a thread
+  count on this host (section 9); both builds of this pair took the same
+  path, so the pair does not show that a build at either thread count
+  gives this layout.
+* The final stage's own threshold swaps still time both corners in one
+  session (hold at FF +3.91 ps there against +2.14 ps one session a
+  corner); it kept no swap in either build, and its verdict is timed one
+  session a corner.

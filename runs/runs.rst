@@ -46,8 +46,8 @@ runP          post-route, round 2    +7.0     0        -1.6  0        37,777 -- 
 runQ          final stage, stopped   +13.8    0        +2.1  0        37,751 --              7,945     --     release 1.1 try, b931fda, 8 thr; post-route met in 1 round; FLW-0956
 runR          post-route, round 2    +7.0     0        -1.6  0        37,777 --              7,667     --     release 1.1 try, b931fda, 7 thr; equal to runO; stopped by hand
 runQfx        final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 final stage of f15116c on runQ; FAIL on recorded area only
-runS          post-route, round 1    -34.6    --       -8.8  0        37,751 --              --        --     release 1.1 try, f15116c, 8 thr; equal to runQ so far; resumes
-runT          post-route, round 1    -34.6    --       -8.8  0        37,751 --              --        --     release 1.1 try, f15116c, 7 thr; equal to runQ so far; resumes
+runS          final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 release 1.1, f15116c, 8 thr; --record PASS; --release PASS
+runT          final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 release 1.1, f15116c, 7 thr; same layout; PASS on runS's record
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -79,4 +79,5 @@ own checks and three DRC draws), and the record of the post-route trials
 short path's branch, per-corner timing on the committed SDC, and the
 incremental route's stop traced); the record of release 1.1 also holds
 the later attempts ``runQ`` and ``runR`` (b931fda), the final stage's fix
-tried as ``runQfx``, and ``runS`` and ``runT`` (f15116c).
+tried as ``runQfx``, and ``runS`` and ``runT`` (f15116c), the two clean
+builds on which release 1.1 is signed off.
