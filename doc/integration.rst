@@ -17,15 +17,15 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The hand-off is meant to be release 1.1, commit bf784dc, built as run
-``runK`` (one ``make all FLOW_THREADS=12 NUM_CORES=12`` from a clean clone
-on an empty build folder), whose ``signoff run --release`` ended SIGNOFF
-PASS. Release 1.1 is not signed off: the second clean build of the same
-commit, ``runL`` at 8 threads, stopped in its post-route stage with hold
-under the exit margin after four rounds (run record of release 1.1). The
-views and figures here are ``runK``'s. Each table names the run of its figures: the
-outline, clock arrival, scan, power, view and results tables give
-``runK``; the tables that no run measures (pins, supplies, budgets) follow
+The hand-off is release 1.1, built from commit f15116c as run ``runS``
+(``make all FLOW_THREADS=8 NUM_CORES=8`` from a clean clone on an empty
+build folder), whose ``signoff run --release`` ended SIGNOFF PASS. A
+second clean build of the same commit, ``runT`` at 7 threads, gave the
+same layout and passed sign-off against ``runS``'s record (run record of
+release 1.1, section 10). The views and figures here are ``runS``'s. Each
+table names the run of its figures: the outline, clock arrival, scan,
+power, view and results tables give ``runS``; the tables that no run
+measures (pins, supplies, budgets) follow
 the constraints and the floorplan. Each figure is given once, in a table,
 and those that rest on the SRAMs' typical-only views are marked as
 estimates.
@@ -41,13 +41,13 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runK
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runK
+Die                              394.63 x 102.33 um (40,382.7 um2)            runS
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runS
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   63,995 routed, 3,863 of them hold buffers    runK
+Standard cells                   68,077 routed, 7,945 of them hold buffers    runS
                                  and delay cells
-Standard-cell area               9,332.3 um2                                  runK
+Standard-cell area               9,569.7 um2                                  runS
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -156,14 +156,14 @@ enable is ``scan_en``.
 Port budgets count from the mean clock arrival at the registers of the
 block, so its clock insertion delay is part of every arc of the timing
 models. The models of a run carry its own figure. The table gives the mean
-arrival of each clock at its registers on ``runK``, as sign-off measured it
+arrival of each clock at its registers on ``runS``, as sign-off measured it
 with extracted parasitics.
 
 ============= =========== =========== ===========
 Clock         SS          TT          FF
 ============= =========== =========== ===========
-``core_clk``  345.5 ps    259.2 ps    210.5 ps
-``fab_clk``   91.0 ps     69.8 ps     58.1 ps
+``core_clk``  343.2 ps    257.0 ps    208.5 ps
+``fab_clk``   92.1 ps     70.8 ps     59.0 ps
 ============= =========== =========== ===========
 
 4.2 Resets
@@ -239,13 +239,13 @@ within one clock domain. Shift runs both clocks at 100 MHz with ``scan_mode``
 and ``scan_en`` high. The table gives the chains.
 
 ========== ============ ======================================= =====================
-Chains     Clock        Ports                                   Length (runK)
+Chains     Clock        Ports                                   Length (runS)
 ========== ============ ======================================= =====================
 0 to 14    ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``   723 or 724 flip-flops
 15         ``fab_clk``  ``scan_in[15]``, ``scan_out[15]``       157 flip-flops
 ========== ============ ======================================= =====================
 
-On the final database of ``runK`` chains 2, 5, 8, 11 and 14 hold 724
+On the final database of ``runS`` chains 2, 5, 8, 11 and 14 hold 724
 flip-flops and the other ten ``core_clk`` chains hold 723, 11,007 scan
 flip-flops in all. Within each chain the flip-flops are ordered by clock
 branch and then by location. The scan shift simulation passed all 16
@@ -282,11 +282,11 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.77 mW (estimate): SRAMs 74.83, logic 9.94,   runK, sign-off
-                            leakage 2.78 of the total
-VSS drop                    16.2 mV, 2.57% (estimate), worst at            runK, sign-off
+Block power                 84.89 mW (estimate): SRAMs 74.83, logic 10.06,  runS, sign-off
+                            leakage 2.79 of the total
+VSS drop                    16.2 mV, 2.58% (estimate), worst at            runS, sign-off
                             (142.0, 45.9) um, above the macro row
-VDD drop                    17.1 mV, 2.71% (estimate), worst at            runK, sign-off
+VDD drop                    16.9 mV, 2.68% (estimate), worst at            runS, sign-off
                             (302.3, 46.2) um, above the macro row
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
@@ -295,8 +295,8 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runK`` the block leaves the chip grid 0.43% (2.7 mV) on VSS and
-0.29% (1.8 mV) on VDD. The SRAMs sit at the south edge and draw most of their
+figures of ``runS`` the block leaves the chip grid 0.42% (2.7 mV) on VSS and
+0.32% (2.0 mV) on VDD. The SRAMs sit at the south edge and draw most of their
 current from the south pins. Each profile SRAM has a second VSS strap of its
 own, from the south edge to the macro's top, with its own M7 pin.
 
@@ -331,8 +331,8 @@ Their placement is bound by the following:
 =================
 
 ``make views`` writes the views of a run from its final database. The
-views of the hand-off are those of ``runK`` (release 1.1, bf784dc), each
-written by ``runK``'s ``make all`` into ``build/ruse_ish/views/``. The
+views of the hand-off are those of ``runS`` (release 1.1, f15116c), each
+written by ``runS``'s ``make all`` into ``build/ruse_ish/views/``. The
 table lists them, with the corners at which they are written.
 
 ================================= ============================================================ ==============
@@ -373,19 +373,19 @@ SPEF against the netlist net by net, the timing models against each other
 corner by corner, and the resolved constraints on the netlist. No view may
 carry the router's stand-in via of section 10.
 
-Every view of ``runK`` passed its check, and each check failed on a damaged
-copy of its view (``make views-check-demo`` on ``runK``). The table gives
-what the checks found on ``runK``.
+Every view of ``runS`` passed its check, and each check failed on a damaged
+copy of its view (``make views-check-demo`` on ``runS``). The table gives
+what the checks found on ``runS``.
 
 ================= ============================================================
-View              Result of its check on runK
+View              Result of its check on runS
 ================= ============================================================
-GDS               the same as the final GDS that sign-off judged, 154 cells,
+GDS               the same as the final GDS that sign-off judged, 156 cells,
                   no shape on V7, M8, V8, M9, V9 or Pad
 LEF               passes against the technology and the ports
-Netlist           64,009 instances (63,995 standard cells and 14 SRAMs)
-Supply netlist    128,018 supply pins, on VDD and VSS
-SPEF              65,226 nets at each of SS, TT and FF
+Netlist           68,091 instances (68,077 standard cells and 14 SRAMs)
+Supply netlist    136,182 supply pins, on VDD and VSS
+SPEF              69,308 nets at each of SS, TT and FF
 Liberty           clock-to-output delay at TT 73% and at FF 57% of that at SS
 Constraints       functional mode ``core_clk`` 943 ps and ``fab_clk`` 2,500 ps,
                   shift mode 10,000 ps on each clock
@@ -432,7 +432,7 @@ its contents change, so a second run leaves make's timestamps alone.
 With VIA9Pad gone, V9 has no via, and the detailed router crashes in track
 assignment on a cut layer without one. For that reason the block's flow
 adds a stand-in default via on V9 (``VIA9Pad_ROUTER``, 40 nm squares on M7,
-V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runK`` has no shape above
+V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runS`` has no shape above
 M7, but the block's database keeps the definition, and the view checks of
 section 9 keep it out of every view. A chip router of the same version will
 need the same step.
@@ -440,38 +440,41 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runK`` (release 1.1) that bear on
+The table gives the figures of ``runS`` (release 1.1) that bear on
 integration, against the specification's limits. Figures marked as
 estimates rest on the SRAMs' typical-only timing views or on the SRAM power
 estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runK                                             Source
+Figure                                 Limit                   runS                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              +8.56 ps                                         sign-off
-Hold, routed                           slack >= 0              +8.55 ps at SS, +4.90 ps at TT, +3.38 ps at FF   sign-off
-Output hold                            slack >= 0              +22.7 ps at FF                                   sign-off
-Port registers from the mean arrival   47.2 ps                 32.8 ps at SS, 24.2 ps at TT, 24.9 ps at FF,     sign-off, own check
+Setup, ``core_clk`` at SS, routed      slack >= 0              +13.75 ps                                        sign-off
+Hold, routed                           slack >= 0              +15.99 ps at SS, +7.85 ps at TT, +2.14 ps at FF  sign-off
+Output hold                            slack >= 0              +21.0 ps at FF                                   sign-off
+Port registers from the mean arrival   47.2 ps                 36.3 ps at SS, 25.2 ps at TT, 24.2 ps at FF,     sign-off, own check
                                                                none of 1,376 registers over; own check
-                                                               32.8 ps (SS) and 24.9 ps (FF)
-Clock slew at TT                       60 ps                   35.2 ps                                          sign-off
-Signal slew at SS                      320 ps                  none over, worst 276 ps                          sign-off
+                                                               36.3 ps (SS) and 24.2 ps (FF)
+Clock slew at TT                       60 ps                   32.6 ps                                          sign-off
+Signal slew at SS                      320 ps                  none over, worst 269 ps                          sign-off
 Detailed routing                       no violation            0 at each route of the flow, 0 at sign-off       router, sign-off
-DRC                                    stock block's classes   0 in each of three draws of 88 windows, 171      sign-off
+DRC                                    stock block's classes   0 in each of seven draws of 88 windows, 230      sign-off
                                                                of the 440 windows in all
 LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
 M6 tracks under the grid               15%                     8.65%                                            own check
 M7 tracks under the grid               25%                     24.48%                                           own check
-SLVT share of cells                    35%                     2.26% (1,444 of 63,995 cells)                    own check
+SLVT share of cells                    35%                     2.14% (1,458 of 68,077 cells)                    own check
 Scan shift                             16 of 16 chains         16 of 16 in 1,448 cycles                         own check
 Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-``signoff run --release`` of ``runK`` passes every check (SIGNOFF PASS, 30
-passed) with an empty pending list; release 1.1 is still not signed off,
-since its second build ``runL`` did not pass. Hold at FF passes by +3.38 ps, on the
-input path from ``res_meta[122]``. The DRC deck ran on 171 of the die's 440
-windows over three draws, and the other windows were not checked. The run
+``signoff run --release`` of ``runS`` passes every check (SIGNOFF PASS, 30
+passed) with an empty pending list, and ``runT``, the second clean build
+of the same commit, passes against ``runS``'s record. Hold at FF passes by
++2.14 ps, on the input path from ``pkt_in_tdata[28]`` to
+``u_packet_fifo.g_input[0].group_data[28]``, the smallest margin of the
+block; the chip's side of that path is the input budget of section 5. The
+DRC deck ran on 230 of the die's 440 windows over seven draws, and the
+other windows were not checked. The run
 record of release 1.1 gives both builds stage by stage; the records of the
 earlier runs give the cause of each earlier miss and its fix.

@@ -15,86 +15,78 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runK`, the
+The picture (`make picture`) shows the final database of run `runS`, the
 release build: the 14 SRAMs on the south edge (dark), the M7 straps, and
 the flip-flops coloured by unit (output stage and packet FIFO in blue,
 header FIFO orange, admission green, lookup yellow, crossbar red; other
 logic grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
-does not modify. Only SIGNOFF PASS is signed off. **Release 1.1 (commit
-bf784dc) is not signed off**: two clean clones of it were built side by
-side, `runK` at 12 threads and `runL` at 8, and only `runK` passed.
-`signoff run signoff/ruse_ish.toml --release` on `runK`, from the working
-checkout with the locked limits beside it, ended SIGNOFF PASS with 30
-checks passed, the lock check among them, and every own check passed on
-it. `runL` stopped in its post-route stage (FLW-0950): after the four
-rounds allowed, 4 hold endpoints at FF (-1.06 ps) and 1 at SS (-0.69 ps)
-were under the 2 ps exit margin, so it has no final database and no
-sign-off (record `runs/release_1_1.rst`). The post-route stage has since
-been changed (record `runs/route_run9.rst`). Of its trials from saved
-first routes, which are not a release, `runO` closed the stage in two
-rounds, with sign-off slacks of +14.13 ps setup and +6.99 ps hold.
-A second pair of clean builds, of b931fda, did not make the release:
-`runQ` (8 threads) closed the post-route stage in one round and then
-stopped in the final stage (FLW-0956), whose own timing read hold at FF
-3.1 ps worse than one session a corner on the committed SDC, as sign-off
-times it; `runR` (7 threads) was stopped by hand. The final stage now
-judges one session a corner (f15116c), and a third pair of clean builds
-of f15116c, `runS` and `runT`, was building when this was written (record
-`runs/release_1_1.rst`, sections 8 and 9).
+does not modify. Only SIGNOFF PASS is signed off. **Release 1.1 is signed
+off** (section Release 1.1): two clean clones of f15116c were built side
+by side, `runS` at 8 threads and `runT` at 7, and both passed.
+`signoff run signoff/ruse_ish.toml --record` on `runS` wrote
+runs/signoff.csv (commit 22908b5), plain `signoff run` on `runT` passed
+against that record, and `signoff run signoff/ruse_ish.toml --release`
+on `runS`, from the working checkout at 22908b5 with the locked limits
+beside it, ended SIGNOFF PASS with 30 checks passed, the lock
+and record checks among them (record `runs/release_1_1.rst`, section 10).
+Two earlier pairs did not make the release: `runL` (bf784dc) stopped in
+its post-route stage after four rounds, and `runQ` (b931fda) in its final
+stage on a two-corner reading of hold, fixed in f15116c (same record,
+sections 1 to 8).
 
 ## Targets and results
 
-The table gives each target against run `runK`, the release build of
-release 1.1: `make all FLOW_THREADS=12 NUM_CORES=12` in a clean clone of
-bf784dc on an empty `build/`, in 3 h 13 min, then `signoff run
-signoff/ruse_ish.toml --record -j 12` (which wrote runs/signoff.csv) and
-`signoff run signoff/ruse_ish.toml --release -j 12` from the working
-checkout with `build/` linked to it. Both sign-off runs gave the same
-figures. The run record is `runs/release_1_1.rst`. Paths that touch an
-SRAM rest on the SRAMs' typical-only timing views and are estimates.
+The table gives each target against run `runS`, the release build of
+release 1.1: `make all FLOW_THREADS=8 NUM_CORES=8` in a clean clone of
+f15116c on an empty `build/` (resumed once from its saved first route,
+record section 10), then `signoff run signoff/ruse_ish.toml --record -j 8`
+(which wrote runs/signoff.csv) and `signoff run signoff/ruse_ish.toml
+--release -j 8` from the working checkout with `build/` linked to it. Both
+sign-off runs gave the same figures, and `runT`, the second build, gave
+the same layout. The run record is `runs/release_1_1.rst`. Paths that
+touch an SRAM rest on the SRAMs' typical-only timing views and are
+estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runK, bf784dc, sign-off |
-| Header width and SRAMs | 96 to 160 columns | 96 columns (`HEADER_COLUMNS` = 96), 12 field-map and 2 profile SRAMs in the routed netlist | runK, bf784dc |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +8.56 ps, passes (+189.4 ps at TT, +249.6 ps at FF) | runK, bf784dc, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | +8.55 ps at SS, +4.90 ps at TT, +3.38 ps at FF, both modes, passes | runK, bf784dc, sign-off |
-| Output hold | >= 0 | +60.8 ps at SS, +37.5 ps at TT, +22.7 ps at FF, passes | runK, bf784dc, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 32.8 ps at SS, 24.2 ps at TT, 24.9 ps at FF, passes | runK, bf784dc, sign-off |
-| Clock slew at TT | <= 60 ps | 35.2 ps, passes | runK, bf784dc, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 276 ps worst at SS, capacitance 18.5 of 23.0 fF at FF, passes | runK, bf784dc, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.71% (17.1 mV), VSS 2.57% (16.2 mV), estimates, passes | runK, bf784dc, sign-off |
-| Power, workload | -- | 84.77 mW (estimate): SRAMs 74.83, logic 9.94 (clock 2.71, registers 3.27, combinational 3.96); leakage 2.78 of the total | runK, bf784dc, sign-off |
-| Detailed routing | no violation | 0 after the first route, 0 after each of the two post-route routes, 0 at sign-off | runK, bf784dc, flow and sign-off |
-| DRC | no class beyond a stock block's | 0 judged markers in each of three draws of 88 windows (171 of 440 windows in all), passes | runK, bf784dc, sign-off and `--seed 2`, `--seed 3` |
-| LVS | clean | no short, no open, no shape missing from the GDS: passes | runK, bf784dc, sign-off |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | runK, bf784dc, sign-off (bench) |
-| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runK, bf784dc, sign-off (bench) |
-| Cells | about 50,000 | 63,995 standard cells, 3,863 of them hold buffers and delay cells | runK, bf784dc |
-| Starting utilization | 46% | 46.1% of the frozen core (17,736 of 38,466 um2) | runK, bf784dc, floorplan |
-| SLVT share of cells | <= 35% | 2.26%, 1,444 of 63,995 (`make check-slvt`) | runK, bf784dc |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runK, bf784dc |
-| M6 tracks lost to the grid | <= 15% | 8.65% | runK, bf784dc |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runK, bf784dc |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runK, bf784dc |
-| Coverage, lines and branches | >= 90% | 100% of lines (453 of 453), 99.0% of branches (202 of 204) | runK, bf784dc, sign-off |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | runK, bf784dc, sign-off |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runS, f15116c, sign-off |
+| Header width and SRAMs | 96 to 160 columns | 96 columns (`HEADER_COLUMNS` = 96), 12 field-map and 2 profile SRAMs in the routed netlist | runS, f15116c |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +13.75 ps, passes (+177.3 ps at TT, +235.0 ps at FF) | runS, f15116c, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +15.99 ps at SS, +7.85 ps at TT, +2.14 ps at FF, both modes, passes | runS, f15116c, sign-off |
+| Output hold | >= 0 | +59.9 ps at SS, +35.9 ps at TT, +21.0 ps at FF, passes | runS, f15116c, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 36.3 ps at SS, 25.2 ps at TT, 24.2 ps at FF, passes | runS, f15116c, sign-off |
+| Clock slew at TT | <= 60 ps | 32.6 ps, passes | runS, f15116c, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 269 ps worst at SS, capacitance 13.6 of 23.0 fF at FF, passes | runS, f15116c, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.68% (16.9 mV), VSS 2.58% (16.2 mV), estimates, passes | runS, f15116c, sign-off |
+| Power, workload | -- | 84.89 mW (estimate): SRAMs 74.83, logic 10.06 (clock 2.71, registers 3.26, combinational 4.09); leakage 2.79 of the total | runS, f15116c, sign-off |
+| Detailed routing | no violation | 0 after the first route, 0 after the one post-route route, 0 at sign-off | runS, f15116c, flow and sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers in each of seven draws of 88 windows (230 of 440 windows in all), passes | runS, f15116c, sign-off and `--seed` draws |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runS, f15116c, sign-off |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | runS, f15116c, sign-off (bench) |
+| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runS, f15116c, sign-off (bench) |
+| Cells | about 50,000 | 68,077 standard cells, 7,945 of them hold buffers and delay cells | runS, f15116c |
+| Starting utilization | 46% | 46.1% of the frozen core (17,736 of 38,466 um2) | runS, f15116c, floorplan |
+| SLVT share of cells | <= 35% | 2.14%, 1,458 of 68,077 (`make check-slvt`) | runS, f15116c |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runS, f15116c |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runS, f15116c |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runS, f15116c |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runS and runT, f15116c |
+| Coverage, lines and branches | >= 90% | 100% of lines (453 of 453), 99.0% of branches (202 of 204) | runS, f15116c, sign-off |
+| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | runS, f15116c, sign-off |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, and, on `runK`'s routed design
-(release 1.1, bf784dc), detailed routing, DRC, LVS, setup and hold at
+scan chains ordered by clock branch, and, on `runS`'s routed design
+(release 1.1, f15116c), detailed routing, DRC, LVS, setup and hold at
 every corner in both modes, output hold, port skew, clock and data slew,
-IR drop, and the hand-off views with a check for each. The pending list
-(`signoff/pending`) is empty. Open: release 1.1, which needs two clean
-builds of one commit that both pass (`runL` stopped on hold after four
-post-route rounds at bf784dc; `runQ` in the final stage at b931fda; the
-pair `runS` and `runT` of f15116c was building when this was written).
+IR drop, and the hand-off views with a check for each. Release 1.1 is
+signed off on two clean builds of f15116c, `runS` and `runT`. The
+pending list (`signoff/pending`) is empty.
 
 Known weaknesses of the post-route stage, listed and not yet fixed:
 
@@ -107,15 +99,26 @@ Known weaknesses of the post-route stage, listed and not yet fixed:
   an untouched endpoint near the margin moved 11.32 ps at FF against the
   11.5 ps allowed.
 * The margins cost hold cells: 8,021 hold buffers and delay cells in
-  `runO` and 7,945 in `runQ`, against `runK`'s 3,863.
+  `runO` and 7,945 in `runQ`, `runS` and `runT`, against `runK`'s 3,863;
+  cell area rose from 9,332.3 to 9,569.7 um2 (2.5%).
+* The repair at global routing does not give one result a thread count
+  on this host: at 7 and at 8 threads clones have taken either of two
+  paths (168 or 169 slew buffers), and the first route and the
+  post-route stage follow from that. The cause was not looked into.
+* The final stage's in-session threshold swaps see both corners in one
+  session, whose hold reading at FF differs from sign-off's (+3.91 against
+  +2.14 ps on `runS`), so a hold swap there can be mis-aimed; its verdict
+  is timed one session a corner and catches that, but does not correct
+  the aim.
 * The route of only the changed nets is not in the flow; each round
   routes the whole block again from its guides (about 55 min).
 
-Margins of `runK` to know: hold at FF passes by +3.38 ps, on the input
-path `res_meta[122]` to `u_lookup.meta_e0[122]`, and setup at SS by
-+8.56 ps, on `u_lookup.u_bridge.request_macro[4]` to
-`u_lookup.u_bridge.ack_payload_core[25]`. The DRC deck ran on 171 of the
-die's 440 windows over three draws; the other 269 were not checked.
+Margins of `runS` to know: hold at FF passes by +2.14 ps, on the input
+path `pkt_in_tdata[28]` to `u_packet_fifo.g_input[0].group_data[28]`
+(the same path is the worst hold at SS and TT), and setup at SS by
++13.75 ps, on `u_header_fifo.read_pointer[0]` to
+`u_output_stage.g_main[0].group_data[12]`. The DRC deck ran on 230 of
+the die's 440 windows over seven draws; the other 210 were not checked.
 
 What the flow does after placement (records `runs/route_run8.rst` and
 `runs/release_1_1.rst`):
@@ -125,7 +128,7 @@ What the flow does after placement (records `runs/route_run8.rst` and
   estimate) gets a leaf buffer, in clusters of at most 12 within 30 um, in
   passes until none is over; clusters with port registers are fed beside
   their leaf's driver (`flow/cts_finish.tcl`, `flow/route_clock_slew.tcl`).
-  In both release builds that was 103 buffers, and the port registers lay
+  In `runK`, `runL`, `runS` and `runT` that was 103 buffers, and the port registers lay
   from -26.9 to +33.6 ps of the mean after balancing.
 * The first route and every later route stop the flow on any router
   violation (`flow/route_detail_check.tcl`, `flow/route_eco.tcl`). The
@@ -172,7 +175,7 @@ What the flow does after placement (records `runs/route_run8.rst` and
   post-route stage and sign-off time it (since f15116c; until then it
   timed both corners in one session on the tree stage's reference
   registers, which read hold at FF 3.1 ps worse than that on `runQ`). In
-  `runK` it kept no swap.
+  `runK`, `runS` and `runT` it kept no swap.
 
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
@@ -185,69 +188,90 @@ obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
 and `make views-check-demo` shows each check failing on a damaged copy. The
-views of record are `runK`'s, written by its `make all`; every view check
-passed on them (SPEF 65,226 nets) and every check failed on its damaged
-copy. The integration notes (doc/integration.rst) give the outline, pins,
+views of record are `runS`'s, written by its `make all`; every view check
+passed on them (SPEF 69,308 nets) and every check failed on its damaged
+copy. `runT`'s views are the same layout (record `runs/release_1_1.rst`,
+section 10). The integration notes (doc/integration.rst) give the outline, pins,
 supplies, clocks, budgets, scan chains and views for the chip.
 
 ## Release 1.1
 
-Release 1.1 is commit bf784dc, and it is **not signed off**, because the
-second build failed. Two clean clones of
-it, each on an empty build folder, were built side by side from synthesis
-to GDS and views on one host, started together: `runK` at 12 threads
-(`make all FLOW_THREADS=12 NUM_CORES=12`, 3 h 13 min) and `runL` at 8
-(stopped with FLW-0950 after 6 h 11 min). Neither was restarted or moved
-to another commit.
+Release 1.1 is **signed off**. Its flow and design are those of commit
+f15116c; the release run was made at 22908b5, which adds only the
+record (runs/signoff.csv) and run records. Two clean clones of f15116c,
+each on an empty build folder, were started together at 00:36 on one host
+(15 cores, 47 GB) and built from synthesis to GDS and views: `runS` at 8
+threads (`make all FLOW_THREADS=8 NUM_CORES=8`) and `runT` at 7. Both
+were stopped at 02:35 in their post-route stage's route by the end of a
+working session and resumed with the same command in the same clone,
+which ran again the post-route stage and what follows from the saved
+first route; neither was moved to another commit. `runS` ended at 04:11
+and `runT` at 04:18, both exit 0.
 
-* **Verdict.** `signoff run signoff/ruse_ish.toml --release -j 12 --out
-  build/signoff/release`, from the working checkout with `build/` linked
-  to `runK` and the locked limits beside it: **SIGNOFF PASS, 30 checks
-  passed**, lock and record among them. Frozen, antenna, rebuilt and
-  levels had nothing to judge: the configuration freezes nothing, ASAP7
-  has no antenna rules here, no rebuilt view is listed, and no macro is a
-  hardened block. The release run cannot write the record, so
-  runs/signoff.csv was written by the full run before it (`signoff run
-  signoff/ruse_ish.toml --record -j 12`, SIGNOFF PASS, 29 passed, record
-  not applicable), on the same database, and the release run compared its
-  figures with it.
-* **Second build.** `runL` stopped in the post-route stage with
-  FLW-0950 (hold under the 2 ps exit margin after four rounds: -1.06 ps at
-  FF on 4 endpoints, -0.69 ps at SS on 1); it has no final stage, views or
-  sign-off. Its figures up to that point are in the run record.
-* **Both builds**, worst sign-off slacks in both modes: `runK` setup
-  +8.56 ps at SS, hold +8.55 / +4.90 / +3.38 ps at SS / TT / FF; `runL`
-  none (no sign-off; its flow's last timing is above).
-* **Worst paths of `runK`** (start to end): setup at SS
-  `u_lookup.u_bridge.request_macro[4]` to
-  `u_lookup.u_bridge.ack_payload_core[25]`; setup at TT and FF
-  `pkt_in_tvalid` to `u_packet_fifo.g_input[7].u_input_gate.u_icg/ENA`
-  (+189.4, +249.6 ps); hold at SS `pkt_in_tdata[174]` to
-  `u_packet_fifo.g_input[2].group_data[46]`, at TT `pkt_in_tdata[372]` to
-  `u_packet_fifo.g_input[5].group_data[52]`, at FF `res_meta[122]` to
-  `u_lookup.meta_e0[122]`.
-* **Hold cells:** 3,863 hold buffers and delay cells in `runK` (2,807 from
-  the tree stage, 565 at global route, 384 and 107 after routing);
-  4,011 in `runL` when it stopped.
-* **Router violations** at each route stage: `runK` 0 after the first
-  route, 0 after each of the two post-route routes, 0 at sign-off; `runL`
-  0 after the first route and after each of its four post-route routes.
-* **Power** of `runK` (workload, SS, estimate): 84.77 mW, of which the
-  SRAMs 74.83 mW and the logic 9.94 mW (clock network 2.71, registers
-  3.27, combinational 3.96); leakage 2.78 mW of the total.
-* **Own checks** on `runK`: scan shift through 16 of 16 chains, four-state
-  and reset tree checks with their planted faults, layout checks (track
-  share, SLVT share, GDS layers, port skew) with their damaged inputs, the
-  track-share and GDS-layer reports, the view checks and their damaged
-  views, and the layout picture: all passed.
-* **DRC draws:** sign-off's default draw and `--only drc --seed 2` and
-  `--seed 3`, 88 windows each, 171 of the 440 windows in all, found no
-  judged marker (`make drc-windows` lists the windows and markers of a
-  draw).
-* **Not run:** the other 269 DRC windows; `runL`'s final stage, views,
-  sign-off and own checks; a fix for `runL`'s miss and a new pair of
-  builds. FLW-0950 was seen to fire in `runL`; FLW-0969 and FLW-0957 have
-  not been seen to fire.
+* **Verdict.** `signoff run signoff/ruse_ish.toml --release -j 8 --out
+  build/signoff/release`, from the working checkout at 22908b5 with
+  `build/` linked to `runS`'s build folder and the locked limits beside
+  it: **SIGNOFF PASS, 30 checks passed**, lock and record among them.
+  Frozen, antenna, rebuilt and levels had nothing to judge: the
+  configuration freezes nothing, ASAP7 has no antenna rules here, no
+  rebuilt view is listed, and no macro is a hardened block.
+* **Record.** `signoff run signoff/ruse_ish.toml --record -j 8` on `runS`,
+  the first to finish: SIGNOFF PASS, 29 passed, record not applicable (it
+  wrote runs/signoff.csv).
+* **Second build.** `signoff run signoff/ruse_ish.toml -j 7` in `runT`'s
+  clone (fast-forwarded to 22908b5 for the record), against `runS`'s
+  record: SIGNOFF PASS, 29 passed, record compared and passed; lock not
+  applicable, since that clone has no locked limits beside it (the
+  release run compared them).
+* **Both builds** give one layout: equal final DEF and netlist, the final
+  GDS equal by KLayout's layout compare, and equal flow messages in the
+  post-route and final stages. Worst sign-off slacks, both modes:
+  setup +13.75 ps at SS; hold +15.99 / +7.85 / +2.14 ps at SS / TT / FF
+  in both builds, whose sign-off runs read the same 104 figures but for the
+  bench's wall time.
+* **Worst paths of `runS`** (start to end): setup at SS
+  `u_header_fifo.read_pointer[0]` to
+  `u_output_stage.g_main[0].group_data[12]`; setup at TT and FF
+  `pkt_in_tvalid` to `u_packet_fifo.g_input[0].u_input_gate.u_icg/ENA`
+  (+177.3, +235.0 ps); hold at SS, TT and FF `pkt_in_tdata[28]` to
+  `u_packet_fifo.g_input[0].group_data[28]`; output hold at FF
+  `u_output_stage.g_main[1].group_keep[5]` to `pkt_out_tkeep[13]`
+  (+21.0 ps).
+* **Post-route stage:** closed in 1 round in each build (16 threshold
+  swaps, 4,582 delay cells, 5 pins mended on their short path's branch),
+  with 0 router violations at the first route and at the round's route.
+* **Hold cells:** 7,945 hold buffers and delay cells in each build (3,363
+  from the tree stage and global route, 4,582 after routing).
+* **Power** of `runS` (workload, SS, estimate): 84.89 mW, of which the
+  SRAMs 74.83 mW and the logic 10.06 mW (clock network 2.71, registers
+  3.26, combinational 4.09); leakage 2.79 mW of the total. IR drop 2.68%
+  (VDD) and 2.58% (VSS).
+* **Own checks** on `runS`: scan shift through 16 of 16 chains (also on
+  `runT`), four-state and reset tree checks with their planted faults,
+  layout checks (track share, SLVT share, GDS layers, port skew) with
+  their damaged inputs, the track-share and GDS-layer reports (equal to
+  the committed ones), the view checks and their damaged views, and the
+  layout picture: all passed.
+* **DRC draws:** sign-off's default draw and `--only drc --seed N` with
+  seeds 2 to 7 (4 to 7 new), 88 windows each, 230 of the 440 windows in
+  all, found no judged marker; every marker lies in one of 18 rules that
+  stock blocks break too (`make drc-windows` lists the windows and
+  markers of a draw).
+* **Not run:** the other 210 DRC windows; own checks other than scan
+  shift on `runT` (same layout as `runS`); a lock comparison in `runT`'s
+  run (its clone has no locked limits; the release run compared them).
+  Both builds were stopped once by the end of a working session and
+  resumed from their saved first routes. FLW-0969 and FLW-0957 have not
+  been seen to fire.
+
+Attempts before it, both recorded in `runs/release_1_1.rst`: `runK` and
+`runL` (bf784dc), where `runK` passed `--release` (SIGNOFF PASS, 30
+passed) and `runL` stopped in its post-route stage with FLW-0950 after
+four rounds (hold -1.06 ps at FF); and `runQ` and `runR` (b931fda), where
+`runQ` closed the post-route stage in one round and stopped in the final
+stage with FLW-0956 on a two-corner reading of hold at FF (-0.96 ps;
++2.14 ps timed one session a corner), and `runR` was stopped by hand. The
+final stage has judged one session a corner since f15116c.
 
 `runG`'s pass (eea0948) was not reproduced by a second build of the same
 flow inputs (hold at FF -3.27 ps), and neither build of the next flow,
@@ -255,9 +279,7 @@ flow inputs (hold at FF -3.27 ps), and neither build of the next flow,
 tree stage buffers every clock net over 35 ps before hold repair, the
 tree's rules take the layer spacing on M1 to M3, every route stops the
 flow on a router violation, and the post-route stage closes in rounds
-with routes from the guides (Status). Those changes were tried on
-`runH`'s placement as `runJ` (record `runs/route_run8.rst`), and release
-1.1 is the first clean build of them; `runK` repeats `runJ`'s figures.
+with routes from the guides (Status).
 
 ## Release 1.0
 
