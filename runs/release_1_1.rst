@@ -16,8 +16,8 @@ on ``runS``, the first to finish, ended SIGNOFF PASS and wrote
 signoff/ruse_ish.toml --release``, from the working checkout at 22908b5
 with ``build/`` linked to ``runS``'s build folder and the locked limits
 beside it, ended **SIGNOFF PASS**. The commits between f15116c and
-22908b5 change only run records and ``runs/signoff.csv``, none of the
-flow's or the design's inputs.
+22908b5 change only the README, run records and ``runs/signoff.csv``,
+none of the flow's or the design's inputs.
 
 Sections 1 to 7 are the first attempt, ``runK`` and ``runL`` of bf784dc,
 which did not meet the release's condition because ``runL`` stopped in
@@ -602,8 +602,8 @@ default (record run)     88      0             45,140                           
 Counted by the grid cell (40 columns by 11 rows over the die) that holds
 each listed window's centre, the seven draws cover **230 distinct windows
 of the 440**; the four new seeds alone cover 195, and the default draw
-with seeds 2 and 3 covers 171, the count found on ``runK``, so a seed
-draws the same windows on both layouts. The other 210 windows were not
+with seeds 2 and 3 covers 171, the count found on ``runK`` (whose
+window lists are gone, so the windows themselves were not compared). The other 210 windows were not
 checked by any draw. Every marker lies in one of 18 rules that the
 command counts as rules that stock blocks break too, and none was
 judged, so none is a listed miss. Of those rules, GATE.S.1 appeared only

@@ -198,7 +198,7 @@ supplies, clocks, budgets, scan chains and views for the chip.
 
 Release 1.1 is **signed off**. Its flow and design are those of commit
 f15116c; the release run was made at 22908b5, which adds only the
-record (runs/signoff.csv) and run records. Two clean clones of f15116c,
+record (runs/signoff.csv), run records and this README. Two clean clones of f15116c,
 each on an empty build folder, were started together at 00:36 on one host
 (15 cores, 47 GB) and built from synthesis to GDS and views: `runS` at 8
 threads (`make all FLOW_THREADS=8 NUM_CORES=8`) and `runT` at 7. Both
