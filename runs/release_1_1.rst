@@ -634,3 +634,25 @@ Not run, and left alone
   session (hold at FF +3.91 ps there against +2.14 ps one session a
   corner); it kept no swap in either build, and its verdict is timed one
   session a corner.
+
+Known weaknesses, listed and not fixed in this release
+------------------------------------------------------
+
+* A delay cell at an input-port flip-flop sharpens the slew at its D pin
+  and so raises its hold time, which the repair's own timing does not
+  see, since it has no parasitics for the new nets: a first round can
+  leave such endpoints short (``runO`` and ``runR``: -1.64 ps at FF on 6
+  endpoints after round 1). In ``runS`` and ``runT`` the worst hold at
+  every corner is such an endpoint (``pkt_in_tdata[28]``), at +2.14 ps at
+  FF.
+* The hold movement between routes is not shown to be bounded: in
+  ``runO``'s second round an untouched endpoint near the margin moved
+  11.32 ps at FF against the 11.5 ps allowed; ``runS`` and ``runT``
+  measured at most 10.57 ps.
+* The margins cost hold cells: 7,945 hold buffers and delay cells in
+  ``runS`` and ``runT`` (8,021 in ``runO``), against ``runK``'s 3,863,
+  and 2.5% more cell area (9,569.7 against 9,332.3 um2).
+* The route of only the changed nets is not in the flow; each round
+  routes the whole block again from its guides (the detailed router's
+  own elapsed time in this pair's round: 1 h 2 min in ``runS``, 1 h 12
+  min in ``runT``).
