@@ -115,3 +115,28 @@ report-demo:
 	scripts/expect_failure.sh "M8 (GDS 80)" \
 	  $(call report_gds_layers,$(CHECK_BAD_DIR)/m8_rectangle.gds,$(CHECK_BAD_DIR)/gds_layers.rpt)
 	grep '^Result    FAIL' $(CHECK_BAD_DIR)/gds_layers.rpt
+
+# ------------------------------------------------------------------------------
+# Hold cells by path class
+# ------------------------------------------------------------------------------
+
+# The stage databases, logs and endpoint lists of FLOW_WORK are read beside
+# CHECK_ODB. The first route is timed on the post-route stage's own
+# extraction of it.
+HOLD_CELLS_SPEF ?= $(dir $(CHECK_ODB))5_3_eco_route.spef
+HOLD_CELLS_DIR  ?= build/reports/hold_cells/$(notdir $(abspath $(FLOW_WORK)))
+
+# $(1) final database, $(2) first route's SPEF, $(3) report folder
+report_hold_cells = env FINAL_ODB=$(1) ROUTE_SPEF=$(2) REPORT_DIR=$(3) SDC=$(CHECK_SDC) \
+  PLATFORM_DIR=$(PLATFORM_OUT) THREADS=$(FLOW_THREADS) $(CHECK_OPENROAD) scripts/report_hold_cells.tcl
+
+.PHONY: report-hold-cells report-hold-cells-demo
+
+report-hold-cells:
+	$(call report_hold_cells,$(CHECK_ODB),$(HOLD_CELLS_SPEF),$(HOLD_CELLS_DIR))
+
+# The report must fail on a first route whose SPEF is missing
+report-hold-cells-demo:
+	mkdir -p $(CHECK_BAD_DIR)
+	scripts/expect_failure.sh "HOLD_CELLS FAIL ROUTE_SPEF $(CHECK_BAD_DIR)/missing.spef does not exist" \
+	  $(call report_hold_cells,$(CHECK_ODB),$(CHECK_BAD_DIR)/missing.spef,$(CHECK_BAD_DIR)/hold_cells)
