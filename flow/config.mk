@@ -26,8 +26,11 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).le
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # LVT gives the flip-flops and clock buffers. SLVT is there for repair and
-# is held to 35% of the cells.
-export ASAP7_USE_VT = LVT SLVT
+# is held to 35% of the cells. RVT is read at every stage for threshold
+# recovery, and barred from synthesis and the stock repairs (flow.mk). LVT
+# must stay first, since the platform takes its tie, tap and buffer cells
+# from the first threshold.
+export ASAP7_USE_VT = LVT SLVT RVT
 
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

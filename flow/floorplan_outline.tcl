@@ -18,6 +18,10 @@ source [file join [file dirname [info script]] floorplan_util.tcl]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# ORFS bars DONT_USE_CELLS only in its placement, tree and global route
+# stages, so RVT is barred here too, ahead of the floorplan's timing repair.
+set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+
 # ------------------------------------------------------------------------------
 # Areas
 # ------------------------------------------------------------------------------

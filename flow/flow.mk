@@ -16,8 +16,11 @@ FLOW_RESULTS    = $(abspath $(FLOW_WORK))/results/asap7/ruse_ish/base
 FLOW_REPORTS    = $(abspath $(FLOW_WORK))/reports/asap7/ruse_ish/base
 
 # The platform sets DONT_USE_CELLS with '=', so the list goes on make's command
-# line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# line. DFFHQx4 has no scan twin. RVT is barred from synthesis and the stock
+# repairs, which would take it (synthesis mapped 42,429 of 59,018 cells to
+# RVT when it was open). Threshold recovery lifts the bar with unset_dont_use
+# or swaps to RVT by name.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 # ORFS' stage rules are not safe under a parallel make, so it always runs
 # serially, also when CI runs the bench beside it.

@@ -5,6 +5,9 @@
 
 source [file join [file dirname [info script]] place_wire_rc.tcl]
 
+# The detailed placement stage bars no cell, so RVT is barred here
+set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -24,6 +24,10 @@ source [file join $flow_dir route_stack_keepout.tcl]
 source [file join $flow_dir route_clock_slew.tcl]
 source [file join $flow_dir port_registers.tcl]
 
+# The fill stage bars no cell, so RVT is barred here from the resizer's
+# swaps and repairs
+set_dont_use [get_lib_cells */*_ASAP7_75t_R]
+
 set exit_hold_ps     $::env(ROUTE_ECO_EXIT_HOLD_PS)
 set exit_setup_ps    $::env(ROUTE_ECO_EXIT_SETUP_PS)
 set max_rounds       $::env(ROUTE_ECO_ROUNDS)
@@ -232,7 +236,7 @@ proc eco_movement { before after changed label } {
 # ------------------------------------------------------------------------------
 
 # Cells by name with their footprint and place, to find what the repairs
-# changed. LVT and SLVT cells share a footprint.
+# changed. LVT, SLVT and RVT cells share a footprint.
 proc cell_snapshot { block } {
   set cells [dict create]
   foreach inst [$block getInsts] {
