@@ -144,7 +144,8 @@ place-check-gp-demo: place-gp
 	  $(ORFS_RUN) RUN_SCRIPT=$(abspath flow/scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_flipped
 
 # ------------------------------------------------------------------------------
-# Scan shift through every chain, and a cut chain that must fail
+# Scan shift through every chain, and a cut chain and an RVT flip-flop
+# without its model that must fail
 # ------------------------------------------------------------------------------
 
 .PHONY: scan-shift
@@ -152,6 +153,7 @@ SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 scan-shift:
 	scripts/check_scan_shift.sh $(SCAN_ODB)
 	scripts/check_scan_shift.sh --demo-break $(SCAN_ODB)
+	scripts/check_scan_shift.sh --demo-rvt $(SCAN_ODB)
 
 # ------------------------------------------------------------------------------
 # Windows and markers of one sign-off DRC draw
