@@ -27,9 +27,9 @@ check_slvt   = env CHECK=slvt LAYOUT_ODB=$(1) $(CHECK_OPENROAD) scripts/check_la
 # $(1) GDS
 check_gds_layers = $(CHECK_PYTHON) scripts/check_gds_layers.py $(1) --tech $(CHECK_TECH)
 
-# $(1) database, $(2) corner, $(3) SPEF or nothing
+# $(1) database, $(2) corner, $(3) SPEF or nothing, $(4) platform or nothing
 check_port_skew = env CHECK=port_skew CORNER=$(2) LAYOUT_ODB=$(1) SPEF=$(3) \
-  PLATFORM_DIR=$(PLATFORM_OUT) SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/check_layout.tcl
+  PLATFORM_DIR=$(or $(4),$(PLATFORM_OUT)) SDC=$(CHECK_SDC) $(CHECK_OPENROAD) scripts/check_layout.tcl
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -68,7 +68,8 @@ check-layout:
 
 # Every check must fail on its own damaged copy, and the skew check must name
 # the delayed register. The late clock pin is timed with the placement
-# estimate, because the SPEF has no nets for the inserted delay cells.
+# estimate, because the SPEF has no nets for the inserted delay cells. The
+# skew check must also fail on RVT cells whose Liberty it was not given.
 check-layout-demo:
 	mkdir -p $(CHECK_BAD_DIR)
 	env LAYOUT_ODB=$(CHECK_ODB) PLATFORM_DIR=$(PLATFORM_OUT) BAD_DIR=$(CHECK_BAD_DIR) \
@@ -82,6 +83,8 @@ check-layout-demo:
 	  $(call check_gds_layers,$(CHECK_BAD_DIR)/m8_rectangle.gds)
 	scripts/expect_failure.sh "farthest from the mean: $$(cat $(CHECK_BAD_DIR)/late_clock_pin.txt)" \
 	  $(call check_port_skew,$(CHECK_BAD_DIR)/late_clock_pin.odb,slow,)
+	scripts/expect_failure.sh "have no Liberty model at slow" \
+	  $(call check_port_skew,$(CHECK_BAD_DIR)/rvt_swapped.odb,slow,,$(CHECK_BAD_DIR)/platform_without_rvt)
 
 # ------------------------------------------------------------------------------
 # Hand-off reports

@@ -28,7 +28,7 @@ foreach name {PLATFORM_DIR PLACED_ODB SDC} {
 
 set platform $::env(PLATFORM_DIR)
 foreach lib [concat \
-    [glob $platform/lib/NLDM/*_LVT_SS_*.lib* $platform/lib/NLDM/*_SLVT_SS_*.lib*] \
+    [glob $platform/lib/NLDM/*_LVT_SS_*.lib* $platform/lib/NLDM/*_SLVT_SS_*.lib* $platform/lib/NLDM/*_RVT_SS_*.lib*] \
     [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib] \
     $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib] {
   read_liberty $lib

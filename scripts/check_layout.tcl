@@ -278,6 +278,7 @@ if { $check eq "slvt" } {
   set limit 35.0
   set cells 0
   set slvt 0
+  set rvt 0
   set physical 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -293,14 +294,16 @@ if { $check eq "slvt" } {
     incr cells
     if { [string match *_SL $name] } {
       incr slvt
+    } elseif { [string match *_R $name] } {
+      incr rvt
     }
   }
   if { $cells == 0 } {
     fail "$layout_name: no standard cell found, nothing measured"
   }
   set share [expr {100.0 * $slvt / $cells}]
-  set figure [format "%d SLVT of %d standard cells, %.2f%% (limit %.0f%%), %d fill, decap and tap cells not counted" \
-    $slvt $cells $share $limit $physical]
+  set figure [format "%d SLVT of %d standard cells (%d RVT), %.2f%% (limit %.0f%%), %d fill, decap and tap cells not counted" \
+    $slvt $cells $rvt $share $limit $physical]
   if { $share > $limit } {
     fail "$layout_name: $figure"
   }
@@ -328,13 +331,19 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) ne "" } {
   set spef [require_file SPEF]
 }
 
+# The files of each threshold are named by release as the platform names
+# them, since the kit has the RVT SIMPLE file at FF under two names (211120
+# and 250407), which a pattern would read twice.
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set libraries {}
-foreach threshold {LVT SLVT} {
-  lappend libraries {*}[glob -nocomplain \
-    $platform/lib/NLDM/asap7sc7p5t_*_${threshold}_[dict get $corner_tags $corner]_nldm_2*.lib*]
+foreach threshold {LVT SLVT RVT} {
+  foreach {group release} $releases {
+    lappend libraries {*}[glob -nocomplain \
+      $platform/lib/NLDM/asap7sc7p5t_${group}_${threshold}_[dict get $corner_tags $corner]_nldm_$release.lib*]
+  }
 }
-if { [llength $libraries] != 10 } {
-  fail "expected the five LVT and five SLVT Liberty files of corner $corner, found [llength $libraries]"
+if { [llength $libraries] == 0 } {
+  fail "no standard cell Liberty file of corner $corner in $platform/lib/NLDM"
 }
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib
 foreach library $libraries {
@@ -342,6 +351,31 @@ foreach library $libraries {
     fail "cannot read $library: $message"
   }
 }
+
+# A cell without a timing model would leave the clock paths unseen, so every
+# master in use other than fill, decap and tap cells must have one.
+set modelled   [dict create]
+set unmodelled [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}
+       || [regexp {^(FILLER|DECAP|TAPCELL)} $name] } {
+    continue
+  }
+  if { ![dict exists $modelled $name] } {
+    dict set modelled $name [expr {[llength [get_lib_cells -quiet */$name]] > 0}]
+  }
+  if { ![dict get $modelled $name] } {
+    dict incr unmodelled $name
+  }
+}
+if { [dict size $unmodelled] > 0 } {
+  set cells [tcl::mathop::+ {*}[dict values $unmodelled]]
+  fail "$layout_name: $cells cells of [dict size $unmodelled] masters have no Liberty model at $corner,\
+    such as [join [lrange [lsort [dict keys $unmodelled]] 0 4] {, }]"
+}
+puts "[llength $libraries] Liberty files of corner $corner model every cell in use"
 
 # The SDC measures the mean arrival while it is read. scan_en is held low, as
 # in the sign-off.

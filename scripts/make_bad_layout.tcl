@@ -5,8 +5,9 @@
 #
 # openroad -no_init -exit scripts/make_bad_layout.tcl, with LAYOUT_ODB,
 # PLATFORM_DIR and BAD_DIR in the environment. Writes extra_m7_straps.odb,
-# slvt_swapped.odb and late_clock_pin.odb into BAD_DIR, and the name of the
-# delayed clock pin into late_clock_pin.txt.
+# slvt_swapped.odb, rvt_swapped.odb and late_clock_pin.odb into BAD_DIR, the
+# name of the delayed clock pin into late_clock_pin.txt, and a platform
+# folder without the RVT Liberty files, platform_without_rvt.
 
 foreach name {LAYOUT_ODB PLATFORM_DIR BAD_DIR} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
@@ -19,7 +20,8 @@ file mkdir $out
 
 set platform $::env(PLATFORM_DIR)
 foreach library [concat \
-    [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*] \
+    [glob $platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* $platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+          $platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*] \
     $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram7_256x32.lib] {
   read_liberty $library
 }
@@ -52,9 +54,10 @@ puts "extra_m7_straps: $straps VDD straps added on M7"
 # SLVT twins
 # ------------------------------------------------------------------------------
 
-# Every second LVT logic cell takes its SLVT twin, which has the same pins
+# Every second LVT or RVT logic cell takes its SLVT twin, which has the same
+# pins
 proc twin { name } {
-  if { ![regsub {_L$} $name _SL twin_name] } {
+  if { ![regsub {_(L|R)$} $name _SL twin_name] } {
     return NULL
   }
   return [$::db findMaster $twin_name]
@@ -80,6 +83,67 @@ foreach pair $swapped {
   $inst swapMaster $master
 }
 puts "slvt_swapped: [llength $swapped] cells swapped to SLVT"
+
+# ------------------------------------------------------------------------------
+# RVT twins and a platform without their Liberty
+# ------------------------------------------------------------------------------
+
+# Every 300th LVT logic cell, up to 200 and flip-flops among them, takes its
+# RVT twin. A database of a flow without RVT has no RVT masters, so their LEF
+# is read in first. The platform copy links every file but the RVT Liberty,
+# so that the skew check meets cells without a timing model.
+if { [$db findMaster INVx1_ASAP7_75t_R] eq "NULL" } {
+  read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+}
+set swapped {}
+set flops 0
+set index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE" || ![regsub {_L$} [$master getName] _R twin_name] } {
+    continue
+  }
+  set other [$db findMaster $twin_name]
+  if { $other eq "NULL" || [incr index] % 300 } {
+    continue
+  }
+  lappend swapped [list $inst $master]
+  $inst swapMaster $other
+  if { [string match SDF* $twin_name] } {
+    incr flops
+  }
+  if { [llength $swapped] == 200 } {
+    break
+  }
+}
+if { $flops == 0 } {
+  puts "MAKE_BAD_LAYOUT FAIL no flip-flop among the cells swapped to RVT"
+  exit 1
+}
+write_db $out/rvt_swapped.odb
+foreach pair $swapped {
+  lassign $pair inst master
+  $inst swapMaster $master
+}
+puts "rvt_swapped: [llength $swapped] cells swapped to RVT, $flops flip-flops among them"
+
+set copy $out/platform_without_rvt
+file delete -force $copy
+file mkdir $copy/lib/NLDM
+foreach path [glob -directory [file normalize $platform] *] {
+  if { [file tail $path] ne "lib" } {
+    file link -symbolic $copy/[file tail $path] $path
+  }
+}
+set left_out 0
+foreach path [glob -directory [file normalize $platform/lib/NLDM] *] {
+  if { [string match *_RVT_* [file tail $path]] } {
+    incr left_out
+  } else {
+    file link -symbolic $copy/lib/NLDM/[file tail $path] $path
+  }
+}
+puts "platform_without_rvt: $left_out RVT Liberty files left out"
 
 # ------------------------------------------------------------------------------
 # Late clock pin
