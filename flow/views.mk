@@ -137,7 +137,8 @@ views-check:
 # GDS, a pin dropped from the LEF, an instance left out of each netlist, a net
 # left out of the SPEF, one setup arc of the typical model turned into another
 # kind, a port name unknown to the netlist in the constraints, and the
-# router's via in the LEF.
+# router's via in the LEF. The netlist check must also tell an RVT cell from
+# its LVT twin.
 views-check-demo:
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)/liberty
@@ -156,6 +157,9 @@ views-check-demo:
 	  $(VIEW)_supply.v > $(VIEWS_BAD_DIR)/missing_instance_supply.v
 	scripts/expect_failure.sh "missing from the netlist: scan_in_3_buffer" \
 	  $(call views_check_netlist,$(VIEWS_BAD_DIR)/missing_instance_supply.v,views_check_supply_netlist_damaged,1)
+	sed '0,/^ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_R /' $(VIEW).v > $(VIEWS_BAD_DIR)/rvt_twin.v
+	scripts/expect_failure.sh "is BUFx2_ASAP7_75t_R in the netlist, BUFx2_ASAP7_75t_L in the database" \
+	  $(call views_check_netlist,$(VIEWS_BAD_DIR)/rvt_twin.v,views_check_netlist_rvt_twin,0)
 	awk '/^\*D_NET / && ++nets == 100 { skip = 1 } skip && /^\*END/ { skip = 0; next } !skip { print }' \
 	  $(VIEW)_slow.spef > $(VIEWS_BAD_DIR)/missing_net.spef
 	scripts/expect_failure.sh "not in the SPEF" \

@@ -30,6 +30,7 @@ read_db $odb_file
 foreach path $::env($lib_variable) {
   read_liberty $path
 }
+need_models [ord::get_db_block] $corner
 read_spef $spef_file
 
 # ------------------------------------------------------------------------------
