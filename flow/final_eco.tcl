@@ -8,8 +8,9 @@
 # routes the block again, which moves a few paths. On runE's final database,
 # OpenROAD's extraction gave the same worst slacks as sign-off (-7.00 ps setup
 # at the slow corner, -2.08 ps hold at the fast one), so the misses left after
-# that route are read here and mended by swaps between LVT and SLVT cells,
-# which share footprint and pins. No wire changes, so the route stands.
+# that route are read here and mended by swaps between threshold twins
+# (LVT, SLVT and RVT share footprint and pins). No wire changes, so the route
+# stands.
 #
 # Runs as the final report's PRE hook, ahead of the final database and DEF.
 #
@@ -183,7 +184,7 @@ lassign [final_eco_report "Before the threshold swaps"] setup_before hold_before
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
-# Setup: LVT to SLVT on the failing paths
+# Setup: LVT to SLVT, and RVT back to LVT, on the failing paths
 # ------------------------------------------------------------------------------
 
 set setup_margin_ps 4.0
@@ -205,7 +206,7 @@ set hold_target_ps  1.5
 
 proc final_eco_flavor { inst vt } {
   set master [[$inst getMaster] getName]
-  if { ![regsub {_ASAP7_75t_(L|SL)$} $master "_ASAP7_75t_$vt" twin] || $twin eq $master } {
+  if { ![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$vt" twin] || $twin eq $master } {
     return ""
   }
   return [[ord::get_db] findMaster $twin]
@@ -340,11 +341,15 @@ for { set round 1 } { $round <= 6 } { incr round } {
       if { [get_property $end_pin slack_max] >= $setup_margin_ps } {
         break
       }
-      if { [dict exists $setup_tried [$inst getName]] \
-           || ![string match *_L [[$inst getMaster] getName]] } {
+      if { [dict exists $setup_tried [$inst getName]] } {
         continue
       }
-      set twin [final_eco_flavor $inst SL]
+      # A cell that threshold recovery moved to RVT goes back to LVT
+      switch -glob -- [[$inst getMaster] getName] {
+        *_L     { set twin [final_eco_flavor $inst SL] }
+        *_R     { set twin [final_eco_flavor $inst L] }
+        default { continue }
+      }
       if { $twin eq "" } {
         continue
       }
@@ -438,7 +443,7 @@ for { set round 1 } { $round <= 6 } { incr round } {
         break
       }
       set twin [final_eco_flavor $driver SL]
-      if { $twin ne "" && ![dict exists $tried [$driver getName]] } {
+      if { $twin ne "" && [string match *_L $driver_master] && ![dict exists $tried [$driver getName]] } {
         lappend candidates [list $driver $twin 1]
       }
       incr level

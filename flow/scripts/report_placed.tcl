@@ -32,6 +32,7 @@ set cell_area  0.0
 set macro_area 0.0
 set cells 0
 set slvt  0
+set rvt   0
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,6 +45,8 @@ foreach inst [$block getInsts] {
   incr cells
   if { [string match *_ASAP7_75t_SL [$master getName]] } {
     incr slvt
+  } elseif { [string match *_ASAP7_75t_R [$master getName]] } {
+    incr rvt
   }
   if { [regexp {^(SDF|DFF|ASYNC_DFF)} [$master getName]] } {
     incr flops
@@ -56,6 +59,7 @@ puts [format "Cells         %d (%d flip-flops), %.0f um2" $cells $flops $cell_ar
 puts [format "Macros        %.0f um2" $macro_area]
 puts [format "Utilization   %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts [format "SLVT          %.1f%% of cells" [expr {100.0 * $slvt / $cells}]]
+puts [format "RVT           %.1f%% of cells" [expr {100.0 * $rvt / $cells}]]
 
 # ------------------------------------------------------------------------------
 # Slack at the slow corner
