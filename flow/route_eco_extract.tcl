@@ -52,6 +52,29 @@ set ::env([string toupper $timing_corner]_LIB_FILES) $libraries
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ROUTE_ECO_ODB)
+
+# A cell without a model at this corner drops out of the timing without a
+# word. With the typical list cut to LVT and SLVT, the RVT test database
+# (runS's final database with 360 cells moved to RVT) lost 364 endpoints
+# and read setup at TT 9.06 ps instead of 177.27 ps.
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ni {CORE_SPACER CORE_WELLTAP} } {
+    dict set masters [$master getName] 1
+  }
+}
+set unmodelled [dict create]
+foreach name [dict keys $masters] {
+  if { [llength [get_lib_cells -quiet */$name]] == 0 } {
+    dict set unmodelled $name 1
+  }
+}
+if { [dict size $unmodelled] > 0 } {
+  utl::error FLW 892 "[dict size $unmodelled] masters have no Liberty model at $timing_corner,\
+    such as [join [lrange [lsort [dict keys $unmodelled]] 0 4] {, }]."
+}
+
 read_spef $::env(ROUTE_ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(RUSE_ISH_SDC)
