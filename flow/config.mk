@@ -29,7 +29,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(
 # is held to 35% of the cells. RVT is read at every stage for threshold
 # recovery, and barred from synthesis and the stock repairs (flow.mk). LVT
 # must stay first, since the platform takes its tie, tap and buffer cells
-# from the first threshold.
+# from the first threshold. It adds the fill and decap cells of every
+# threshold, and the filler needs those of RVT once RVT cells are placed:
+# without them it stopped on DPL-0050 (no fillers found for RVTN).
 export ASAP7_USE_VT = LVT SLVT RVT
 
 export CORNERS         = slow fast
