@@ -81,8 +81,8 @@ if { [catch { repair_timing_helper -hold } message] } {
 }
 set_dont_use $hold_cells
 
+# Mirroring waits for the global route stage (route_global_setup.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Repair and hold buffers join no supply net by themselves

@@ -5,6 +5,9 @@
 
 source [file join [file dirname [info script]] place_wire_rc.tcl]
 
+# Cell mirroring on the nets as loaded (route_global_setup.tcl)
+optimize_mirroring
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

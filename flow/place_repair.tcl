@@ -24,8 +24,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # Legalization
 # ------------------------------------------------------------------------------
 
+# Mirroring waits for the tree stage (cts_prepare.tcl)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
