@@ -163,15 +163,16 @@ export ROUTE_ECO
 # routed again, and the new wires are extracted and timed at SS, TT and FF.
 # The stage ends once every endpoint is at or over the exit margins at all
 # three, and stops with an error after ROUTE_ECO_ROUNDS rounds otherwise.
-# The movement allowed starts at ROUTE_ECO_MOVE_*_PS and rises to the
-# largest loss that the stage measures between two of its own routes, over
-# the endpoints that the round did not touch and that were within
-# ROUTE_ECO_MOVE_WINDOW_PS of slack before. In runM's first round that loss
-# was 11.2 ps of hold (SS) and 3.6 ps of setup (SS); the setup start is the
-# larger loss of runL's routes (+4.91 to -0.64 ps). A delay cell needs
-# setup room for its own delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in
-# the SS Liberty at 20 ps input slew, 28 to 39 ps for 1.4 to 2.9 fF), on
-# top of the setup margin.
+# The movement allowed starts at ROUTE_ECO_MOVE_*_PS for the incremental
+# route and at ROUTE_ECO_FULL_MOVE_*_PS for the route from the guides, and
+# rises to the largest loss that the stage measures on a route of that
+# kind, over the endpoints that the round did not touch and that were
+# within ROUTE_ECO_MOVE_WINDOW_PS of slack before. In runM's first round
+# that loss was 11.2 ps of hold (SS) and 3.6 ps of setup (SS); the setup
+# start is the larger loss of runL's routes (+4.91 to -0.64 ps). A delay
+# cell needs setup room for its own delay at SS, ROUTE_ECO_DELAY_CELL_PS
+# (HB1xp67 in the SS Liberty at 20 ps input slew, 28 to 39 ps for 1.4 to
+# 2.9 fF), on top of the setup margin.
 # Clock pins over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a
 # buffer, routed and extracted before any hold repair. A route that stops on
 # an untouched pin without access point is run again with that pin's net
@@ -180,22 +181,27 @@ export ROUTE_ECO
 # ROUTE_ECO_MARKER_ATTEMPTS times; should markers still stand, the whole
 # block is routed again from its guides (ROUTE_ECO_FULL_REROUTE), and a
 # route that still ends with a router violation stops the stage.
-export ROUTE_ECO_EXIT_HOLD_PS   = 2.0
-export ROUTE_ECO_EXIT_SETUP_PS  = 2.0
-export ROUTE_ECO_MOVE_HOLD_PS   = 11.5
-export ROUTE_ECO_MOVE_SETUP_PS  = 5.6
-export ROUTE_ECO_MOVE_WINDOW_PS = 30.0
-export ROUTE_ECO_DELAY_CELL_PS  = 32.0
-export ROUTE_ECO_ROUNDS         = 4
-export ROUTE_ECO_CLOCK_SLEW_PS  = 50
-export ROUTE_ECO_MAX_ATTEMPTS   = 12
-export ROUTE_ECO_END_ITERATION  = 24
-export ROUTE_ECO_MARKER_ATTEMPTS = 1
-export ROUTE_ECO_FULL_REROUTE    = 1
-# Each round routes the whole block again from its guides (full). The
-# incremental route of the changed nets alone (incremental) stopped on 295
-# markers in runJ's first round, which no later pass and no second route of
-# the nets that they named changed (runs/route_run8.rst).
+export ROUTE_ECO_EXIT_HOLD_PS       = 2.0
+export ROUTE_ECO_EXIT_SETUP_PS      = 2.0
+export ROUTE_ECO_MOVE_HOLD_PS       = 11.5
+export ROUTE_ECO_MOVE_SETUP_PS      = 5.6
+export ROUTE_ECO_FULL_MOVE_HOLD_PS  = 11.5
+export ROUTE_ECO_FULL_MOVE_SETUP_PS = 5.6
+export ROUTE_ECO_MOVE_WINDOW_PS     = 30.0
+export ROUTE_ECO_DELAY_CELL_PS      = 32.0
+export ROUTE_ECO_ROUNDS             = 4
+export ROUTE_ECO_CLOCK_SLEW_PS      = 50
+export ROUTE_ECO_MAX_ATTEMPTS       = 12
+export ROUTE_ECO_END_ITERATION      = 24
+export ROUTE_ECO_MARKER_ATTEMPTS    = 1
+export ROUTE_ECO_FULL_REROUTE       = 1
+# Each round routes the whole block again from its guides (full), or the
+# changed nets alone (incremental). The incremental route stopped on pins
+# without access point where the first route had left a wire split at a
+# worker edge inside a pin of the same net. The stage joins such splits
+# before each route, and on runS's first route with runS's round-1 edits
+# the incremental route then ended at 0 violations in 29 min. In runJ it
+# had stood at 295 markers (runs/route_run8.rst).
 ROUTE_ECO_ROUTE ?= full
 export ROUTE_ECO_ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl

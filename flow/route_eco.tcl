@@ -33,11 +33,17 @@ set exit_setup_ps    $::env(ROUTE_ECO_EXIT_SETUP_PS)
 set max_rounds       $::env(ROUTE_ECO_ROUNDS)
 
 # Repair margins are the exit margins plus what one route may move an
-# endpoint near the margin that the round did not touch. The configured
-# movement holds until the stage has measured it between two of its own
-# routes; the larger of the two is taken from then on.
-set ::move_hold_ps  $::env(ROUTE_ECO_MOVE_HOLD_PS)
-set ::move_setup_ps $::env(ROUTE_ECO_MOVE_SETUP_PS)
+# endpoint near the margin that the round did not touch. The incremental
+# route keeps the wires of untouched nets, and the route from the guides
+# moves them all, so each has an allowance of its own. The configured
+# movement holds until the stage has measured it on a route of that kind;
+# the larger of the two is taken from then on.
+set ::move_ps [dict create \
+  incremental [dict create setup $::env(ROUTE_ECO_MOVE_SETUP_PS)      hold $::env(ROUTE_ECO_MOVE_HOLD_PS)] \
+  full        [dict create setup $::env(ROUTE_ECO_FULL_MOVE_SETUP_PS) hold $::env(ROUTE_ECO_FULL_MOVE_HOLD_PS)]]
+if { $::env(ROUTE_ECO_ROUTE) ni {incremental full} } {
+  utl::error FLW 899 "ROUTE_ECO_ROUTE is $::env(ROUTE_ECO_ROUTE), not incremental or full."
+}
 
 # ------------------------------------------------------------------------------
 # Extraction and timing of a routed database
@@ -232,6 +238,278 @@ proc eco_movement { before after changed label } {
 }
 
 # ------------------------------------------------------------------------------
+# Wires split at a worker edge
+# ------------------------------------------------------------------------------
+
+# The router cuts wires at the edges of its workers, which lie on gcell
+# lines, and can leave a wire there as two collinear segments that meet with
+# one end truncated. A router in a later session reads a truncated end inside
+# a pin of the same net as a connection to that pin, and a worker that holds
+# the end but none of the pin's access points stops with DRT-1231. On runS's
+# first route four such ends lie inside the M2 bars of SI and SE pins. Each
+# pair is joined into one segment over the same metal before every route of
+# this stage, so the net keeps its wire and its parasitics.
+
+# Items of a wire, one path each: seg layer type rule x1 y1 ext1 x2 y2 ext2
+# (ext -1 for the default extension), via layer type rule x y via opcode,
+# rect layer type rule x y dx1 dy1 dx2 dy2. Empty for a wire with shorts,
+# virtual wires, terminals or mask colors, which the router does not write.
+proc eco_wire_items { wire } {
+  # The decoder's getRect and getViaColor return what Tcl cannot read, so
+  # patch offsets and via colors are taken from the opcodes
+  set rects {}
+  set length [$wire length]
+  for { set index 0 } { $index < $length } { incr index } {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    if { $opcode == 14 } {
+      lappend rects [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }]
+    } elseif { $opcode == 17 || ($opcode == 16 && [$wire getData $index] != 0) } {
+      return {}
+    }
+  }
+
+  set items {}
+  set rect_index 0
+  set previous ""
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set code [$decoder next]] != 12 } {
+    switch $code {
+      0 - 1 {
+        set layer    [$decoder getLayer]
+        set type     [$decoder getWireType]
+        set rule     ""
+        set previous ""
+      }
+      4 - 5 {
+        if { [$decoder getColor] ne "NULL" } {
+          return {}
+        }
+        if { $code == 4 } {
+          lassign [$decoder getPoint] x y
+          set ext -1
+        } else {
+          lassign [$decoder getPoint_ext] x y ext
+        }
+        if { $previous ne "" && [lrange $previous 0 1] ne [list $x $y] } {
+          lappend items [list seg $layer $type $rule {*}$previous $x $y $ext]
+        }
+        set previous [list $x $y $ext]
+      }
+      6 - 7 {
+        if { $previous eq "" } {
+          return {}
+        }
+        set via [expr {$code == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend items [list via $layer $type $rule {*}[lrange $previous 0 1] $via $code]
+        set bottom [$via getBottomLayer]
+        set layer  [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
+        lset previous 2 -1
+      }
+      8 {
+        if { $previous eq "" || $rect_index >= [llength $rects] } {
+          return {}
+        }
+        lappend items [list rect $layer $type $rule {*}[lrange $previous 0 1] \
+                         {*}[lindex $rects $rect_index]]
+        incr rect_index
+      }
+      11 {
+        set rule [$decoder getRule]
+      }
+      default {
+        return {}
+      }
+    }
+  }
+  return $items
+}
+
+proc eco_write_wire { net items } {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  foreach item $items {
+    lassign $item kind layer type rule
+    if { $rule eq "" } {
+      $encoder newPath $layer $type
+    } else {
+      $encoder newPath $layer $type $rule
+    }
+    switch $kind {
+      seg {
+        foreach {x y ext} [lrange $item 4 9] {
+          # Three arguments give the extension; the property form takes two
+          if { $ext < 0 } {
+            $encoder addPoint $x $y
+          } else {
+            $encoder addPoint $x $y $ext
+          }
+        }
+      }
+      via {
+        lassign [lrange $item 4 end] x y via code
+        $encoder addPoint $x $y
+        if { $code == 6 } {
+          $encoder addVia $via
+        } else {
+          $encoder addTechVia $via
+        }
+      }
+      rect {
+        lassign [lrange $item 4 end] x y dx1 dy1 dx2 dy2
+        $encoder addPoint $x $y
+        $encoder addRect $dx1 $dy1 $dx2 $dy2
+      }
+    }
+  }
+  $encoder end
+}
+
+# Joins each pair of collinear segments of a wire that meet end to end on a
+# gcell line with a truncated end there. Returns the joined items and the
+# count of joins, or an empty list where a join would change the metal.
+proc eco_join_items { items } {
+  set joins 0
+  while { 1 } {
+    array unset ends
+    set index 0
+    foreach item $items {
+      if { [lindex $item 0] eq "seg" } {
+        lassign $item kind layer type rule x1 y1 ext1 x2 y2 ext2
+        set direction [expr {$y1 == $y2 ? "x" : "y"}]
+        lappend ends($layer,$direction,$x1,$y1) [list $index 1]
+        lappend ends($layer,$direction,$x2,$y2) [list $index 2]
+      }
+      incr index
+    }
+    set joined 0
+    foreach key [array names ends] {
+      lassign [split $key ,] layer direction x y
+      if { [llength $ends($key)] != 2 } {
+        continue
+      }
+      set coordinate [expr {$direction eq "x" ? $x : $y}]
+      if { ![info exists ::eco_gcell_line($direction,$coordinate)] } {
+        continue
+      }
+      lassign $ends($key) first second
+      lassign $first first_index first_end
+      lassign $second second_index second_end
+      set first_item  [lindex $items $first_index]
+      set second_item [lindex $items $second_index]
+      if { $first_index == $second_index || [lrange $first_item 1 3] ne [lrange $second_item 1 3] } {
+        continue
+      }
+
+      # Far end and the extension at the meeting point of each segment
+      set axis [expr {$direction eq "x" ? 0 : 1}]
+      set segments {}
+      foreach item [list $first_item $second_item] end [list $first_end $second_end] {
+        set near [lrange $item [expr {$end == 1 ? 4 : 7}] [expr {$end == 1 ? 6 : 9}]]
+        set far  [lrange $item [expr {$end == 1 ? 7 : 4}] [expr {$end == 1 ? 9 : 6}]]
+        lappend segments [list $near $far]
+      }
+      lassign $segments first_segment second_segment
+      if { [lindex $first_segment 0 2] != 0 && [lindex $second_segment 0 2] != 0 } {
+        continue
+      }
+      set first_far  [lindex $first_segment 1 $axis]
+      set second_far [lindex $second_segment 1 $axis]
+      if { ($first_far - $coordinate) * ($second_far - $coordinate) >= 0 } {
+        continue
+      }
+      if { $first_far > $coordinate } {
+        lassign [list $first_segment $second_segment] second_segment first_segment
+      }
+
+      # The joined segment must cover exactly the metal of the two
+      set rule [lindex $first_item 3]
+      set half [expr {([expr {$rule eq "" ? [$layer getWidth] : [$rule getWidth]}]) / 2}]
+      lassign [lmap segment [list $first_segment $second_segment] {
+        lmap point $segment { expr {[lindex $point 2] < 0 ? $half : [lindex $point 2]} }
+      }] low_extents high_extents
+      lassign $low_extents low_near low_far
+      lassign $high_extents high_near high_far
+      set low_end  [expr {[lindex $first_segment 1 $axis] - $low_far}]
+      set high_end [expr {[lindex $second_segment 1 $axis] + $high_far}]
+      if { $low_end > $coordinate - $high_near || $high_end < $coordinate + $low_near } {
+        return {}
+      }
+      set joined_item [list seg {*}[lrange $first_item 1 3] {*}[lindex $first_segment 1] \
+                         {*}[lindex $second_segment 1]]
+      set items [lreplace $items $first_index $first_index $joined_item]
+      set items [lreplace $items $second_index $second_index]
+      incr joins
+      set joined 1
+      break
+    }
+    if { !$joined } {
+      return [list $items $joins]
+    }
+  }
+}
+
+# Joins the splits of every routed signal net. A net whose wire cannot be
+# rebuilt loses its wire and is routed with the changed nets.
+proc eco_join_splits { block label } {
+  set grid [$block getGCellGrid]
+  array unset ::eco_gcell_line
+  foreach x [$grid getGridX] {
+    set ::eco_gcell_line(x,$x) 1
+  }
+  foreach y [$grid getGridY] {
+    set ::eco_gcell_line(y,$y) 1
+  }
+  set joins 0
+  set joined_nets {}
+  set unrouted_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+
+    # A truncated end on a gcell line, in either axis
+    set candidate 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while { [set code [$decoder next]] != 12 } {
+      if { $code == 5 } {
+        lassign [$decoder getPoint_ext] x y ext
+        if { $ext == 0 && ([info exists ::eco_gcell_line(x,$x)] || [info exists ::eco_gcell_line(y,$y)]) } {
+          set candidate 1
+          break
+        }
+      }
+    }
+    if { !$candidate } {
+      continue
+    }
+
+    set items [eco_wire_items $wire]
+    set result [expr {[llength $items] ? [eco_join_items $items] : {}}]
+    if { [llength $result] == 0 } {
+      odb::dbWire_destroy $wire
+      lappend unrouted_nets [$net getName]
+      continue
+    }
+    lassign $result joined_items count
+    if { $count == 0 } {
+      continue
+    }
+    eco_write_wire $net $joined_items
+    if { [eco_wire_items [$net getWire]] ne $joined_items } {
+      utl::error FLW 871 "The joined wire of [$net getName] does not read back as written."
+    }
+    incr joins $count
+    lappend joined_nets [$net getName]
+  }
+  utl::info FLW 870 "$label: $joins split wire ends joined on [llength $joined_nets] nets ([join $joined_nets { }]); [llength $unrouted_nets] nets unrouted instead ([join $unrouted_nets { }])."
+  return $unrouted_nets
+}
+
+# ------------------------------------------------------------------------------
 # Cells and nets that a round changes
 # ------------------------------------------------------------------------------
 
@@ -271,6 +549,16 @@ proc hold_cell_count { block } {
     }
   }
   return $count
+}
+
+# The router, in a session of its own, reads back the wires that it keeps,
+# so their splits are joined before each route
+proc eco_detailed_route { block route_args label } {
+  eco_join_splits $block $label
+  set start [clock seconds]
+  detailed_route {*}$route_args
+  utl::info FLW 872 [format "%s: detailed route took %.1f min, %d router violations." $label \
+                       [expr {([clock seconds] - $start) / 60.0}] [drt::detailed_route_num_drvs]]
 }
 
 # Places the changed cells, with every other cell locked, removes the wires
@@ -349,27 +637,6 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
       }
     }
   }
-  # The router, in a session of its own, stopped on SE pins of nets that no
-  # edit touched (DRT-1231, no access point) once a repair nearby made it
-  # rip such a net up: twice in runE's trial, and twice in the first build
-  # of this stage, each attempt costing a quarter of an hour. A net whose
-  # wires were removed routed cleanly in the next attempt. So every net that
-  # reaches an SE pin, the scan enable tree, is routed again with the
-  # changed nets.
-  set enable_nets 0
-  foreach inst [$block getInsts] {
-    set enable_pin [$inst findITerm SE]
-    if { $enable_pin eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] } {
-      continue
-    }
-    set net [$enable_pin getNet]
-    if { $net ne "NULL" && ![dict exists $changed_nets [$net getName]] } {
-      dict set changed_nets [$net getName] 1
-      incr enable_nets
-    }
-  }
-  utl::info FLW 929 "Round $round: scan enable nets routed again with the changed nets: $enable_nets."
-
   set unrouted 0
   dict for {net_name flag} $changed_nets {
     # A net that a repair removed has no wire left to remove
@@ -384,13 +651,17 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
     }
   }
   utl::info FLW 985 "Round $round: nets changed: [dict size $changed_nets], wires removed from $unrouted of them."
+  set out [open $::env(REPORTS_DIR)/5_3_eco_round$round.nets w]
+  puts $out [join [dict keys $changed_nets] \n]
+  close $out
   global_route -end_incremental
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt -verbose 1 \
                     -droute_end_iter $::env(ROUTE_ECO_END_ITERATION)]
   # ROUTE_ECO_ROUTE = full routes the whole block again from its guides in
   # each round, in place of the incremental route of the changed nets
-  if { $::env(ROUTE_ECO_ROUTE) eq "full" } {
+  set ::eco_route_kind $::env(ROUTE_ECO_ROUTE)
+  if { $::eco_route_kind eq "full" } {
     set removed 0
     foreach net [$block getNets] {
       if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -403,8 +674,6 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
     if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
       lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-  } elseif { $::env(ROUTE_ECO_ROUTE) ne "incremental" } {
-    utl::error FLW 899 "ROUTE_ECO_ROUTE is $::env(ROUTE_ECO_ROUTE), not incremental or full."
   }
   stack_keepout_remove
   source [file join $::flow_dir route_detail_setup.tcl]
@@ -414,14 +683,14 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
   set extra_nets [dict create]
   for { set attempt 1 } { 1 } { incr attempt } {
     utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args } message]
+    set failed [catch { eco_detailed_route $block $route_args "Round $round, attempt $attempt" } message]
     set route_log [utl::teeStringEnd]
     if { !$failed } {
       break
     }
     set stuck [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
     if { [llength $stuck] == 0 || $attempt >= $::env(ROUTE_ECO_MAX_ATTEMPTS) } {
-      utl::error FLW 925 "The incremental route of round $round stopped (attempt $attempt): $message"
+      utl::error FLW 925 "The route of round $round stopped (attempt $attempt): $message"
     }
     foreach {match pin_name} $stuck {
       set slash [string last / $pin_name]
@@ -479,7 +748,7 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
       }
     }
     utl::warn FLW 976 "Round $round: $markers router violations left; the [dict size $marker_nets] signal nets that they name are routed again (attempt $marker_attempt)."
-    detailed_route {*}$route_args
+    eco_detailed_route $block $route_args "Round $round, marker attempt $marker_attempt"
     set markers [drt::detailed_route_num_drvs]
     utl::info FLW 978 "Round $round: $markers router violations after marker attempt $marker_attempt."
   }
@@ -497,20 +766,21 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
       }
     }
     utl::warn FLW 979 "Round $round: $markers router violations left; the wires of all $removed signal nets are removed and the block is routed again from its guides."
+    set ::eco_route_kind full
     # The pass limit of the first route, where the flow sets one
     set full_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt -verbose 1]
     if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
       lappend full_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     }
-    detailed_route {*}$full_args
+    eco_detailed_route $block $full_args "Round $round, route from the guides"
     set markers [drt::detailed_route_num_drvs]
     utl::info FLW 989 "Round $round: $markers router violations after the route from the guides."
   }
   if { $markers > 0 } {
-    utl::error FLW 969 "The incremental route of round $round ended with $markers router violations ($::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt)."
+    utl::error FLW 969 "The route of round $round ended with $markers router violations ($::env(REPORTS_DIR)/5_route_eco_drc_$round.rpt)."
   }
   if { [repair_antennas] } {
-    detailed_route {*}$route_args
+    eco_detailed_route $block $route_args "Round $round, after antenna repair"
     set markers [drt::detailed_route_num_drvs]
     if { $markers > 0 } {
       utl::error FLW 947 "The route after antenna repair in round $round ended with $markers router violations."
@@ -693,17 +963,19 @@ utl::info FLW 992 "Clock sink buffers added after routing: [llength $clock_buffe
 
 set round 0
 set delay_cells {}
+set routes {}
 set previous $result
 while { ![eco_closed $result] } {
   incr round
   if { $round > $max_rounds } {
     break
   }
-  set setup_margin_ps  [expr {$exit_setup_ps + $::move_setup_ps}]
-  set hold_margin_ps   [expr {$exit_hold_ps + $::move_hold_ps}]
+  set route_kind       $::env(ROUTE_ECO_ROUTE)
+  set setup_margin_ps  [expr {$exit_setup_ps + [dict get $::move_ps $route_kind setup]}]
+  set hold_margin_ps   [expr {$exit_hold_ps + [dict get $::move_ps $route_kind hold]}]
   set delay_reserve_ps [expr {$::env(ROUTE_ECO_DELAY_CELL_PS) + $setup_margin_ps}]
-  utl::info FLW 889 [format "Round %d: setup repaired to %.2f ps, hold to %.2f ps; delay cells only where setup is %.2f ps or more." \
-                       $round $setup_margin_ps $hold_margin_ps $delay_reserve_ps]
+  utl::info FLW 889 [format "Round %d: setup repaired to %.2f ps, hold to %.2f ps for the %s route; delay cells only where setup is %.2f ps or more." \
+                       $round $setup_margin_ps $hold_margin_ps $route_kind $delay_reserve_ps]
   set cells_before [cell_snapshot $block]
   # The global router follows every cell change from here on. Without it,
   # its database callback crashed in the first swap (signal 11 in
@@ -740,19 +1012,25 @@ while { ![eco_closed $result] } {
   write_db $::env(RESULTS_DIR)/5_3_eco_round$round.odb
   set result [eco_check 5_3_eco_round$round.odb round$round]
 
-  # Margins for the next round from what this route moved
+  # Margins for the next round from what this route moved. A round whose
+  # route fell back to the guides was repaired for a smaller movement than
+  # that route makes: its misses go to the next round, which repairs them
+  # on that route, and its movement counts against the full route only.
+  lappend routes $::eco_route_kind
+  if { $::eco_route_kind ne $route_kind } {
+    utl::warn FLW 873 "Round $round was repaired for the $route_kind route and fell back to the route from the guides (FLW-0979); its misses are repaired on that route in the next round."
+  }
   set measured [eco_movement $previous $result $::eco_changed_endpoints round$round]
   dict for {key size} $measured {
     lassign $key corner side
-    if { $side eq "hold" && $size > $::move_hold_ps } {
-      set ::move_hold_ps $size
-    }
-    if { $side eq "setup" && $size > $::move_setup_ps } {
-      set ::move_setup_ps $size
+    if { $size > [dict get $::move_ps $::eco_route_kind $side] } {
+      dict set ::move_ps $::eco_route_kind $side $size
     }
   }
-  utl::info FLW 887 [format "Round %d: movement allowed from here on: setup %.2f ps, hold %.2f ps." \
-                       $round $::move_setup_ps $::move_hold_ps]
+  utl::info FLW 887 [format "Round %d (%s route): movement allowed from here on: incremental setup %.2f ps, hold %.2f ps; full setup %.2f ps, hold %.2f ps." \
+                       $round $::eco_route_kind \
+                       [dict get $::move_ps incremental setup] [dict get $::move_ps incremental hold] \
+                       [dict get $::move_ps full setup] [dict get $::move_ps full hold]]
   set previous $result
 }
 
@@ -777,6 +1055,7 @@ dict for {pin_name targets} $::eco_hold_branches {
   utl::info FLW 885 "Delay cells for $pin_name on its short path's branch: $targets."
 }
 utl::info FLW 983 "Delay cells by round: $delay_cells; [dict size $::eco_hold_branches] pins mended on their branch; $unmended pins left without a fix."
+utl::info FLW 874 "Routes by round: [expr {[llength $routes] ? [join $routes {, }] : {none}}]."
 utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
 if { ![eco_closed $result] } {
   foreach key [dict keys [dict get $result misses]] {
