@@ -561,6 +561,79 @@ proc eco_detailed_route { block route_args label } {
                        [expr {([clock seconds] - $start) / 60.0}] [drt::detailed_route_num_drvs]]
 }
 
+# Endpoints that a round's edits can move, for the movement figures: those
+# in the fan-out of the driver of each net on a changed or swapped cell,
+# and the data pins of the registers clocked through such a net.
+proc eco_changed_endpoints { block cell_names } {
+  set drivers [dict create]
+  set clock_drivers [dict create]
+  set ports [dict create]
+  foreach name $cell_names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set clock_net 0
+      foreach net_iterm [$net getITerms] {
+        if { [[$net_iterm getMTerm] getSigType] eq "CLOCK" && [$net_iterm isInputSignal] } {
+          set clock_net 1
+        }
+      }
+      foreach net_iterm [$net getITerms] {
+        if { [$net_iterm isOutputSignal] } {
+          set driver [[$net_iterm getInst] getName]/[[$net_iterm getMTerm] getName]
+          dict set drivers $driver 1
+          if { $clock_net } {
+            dict set clock_drivers $driver 1
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] eq "INPUT" } {
+          dict set ports [$bterm getName] 1
+        }
+      }
+    }
+  }
+
+  # Names go to get_pins one at a time: in a list, the escapes of bracketed
+  # names came out doubled, and runS's round 1 found none of over 1,000
+  # such drivers (STA-0363), so their endpoints were counted as untouched
+  set from [dict create]
+  foreach {names command} [list [dict keys $drivers] get_pins [dict keys $ports] get_ports] {
+    foreach name $names {
+      set object [$command -quiet $name]
+      if { [llength $object] != 1 } {
+        utl::error FLW 869 "No timing object for $name, a driver of a changed net."
+      }
+      dict set from $name $object
+    }
+  }
+  set endpoints [dict create]
+  if { [dict size $from] == 0 } {
+    return $endpoints
+  }
+  foreach pin [get_fanout -from [dict values $from] -endpoints_only -flat] {
+    dict set endpoints [get_full_name $pin] 1
+  }
+  if { [dict size $clock_drivers] > 0 } {
+    set register_clocks [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set register_clocks [get_full_name $pin] 1
+    }
+    set clock_from [lmap name [dict keys $clock_drivers] { dict get $from $name }]
+    foreach pin [get_fanout -from $clock_from -flat] {
+      if { [dict exists $register_clocks [get_full_name $pin]] } {
+        foreach data_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+          dict set endpoints [get_full_name $data_pin] 1
+        }
+      }
+    }
+  }
+  return $endpoints
+}
+
 # Places the changed cells, with every other cell locked, removes the wires
 # of the changed nets and routes them again. Returns the number of cells
 # changed.
@@ -579,28 +652,7 @@ proc eco_place_and_route { block cells_before fixed_cells changed_nets_name roun
   }
   utl::info FLW 986 "Round $round: cells added or changed: [llength $changed_cells]; threshold swaps: [llength $swapped_cells]."
 
-  # Endpoints in the fan-out of a changed cell, or of a driver whose load it
-  # changed, for the movement figures
-  set driver_pins [dict create]
-  foreach name [concat $changed_cells $swapped_cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] } {
-        continue
-      }
-      foreach net_iterm [$net getITerms] {
-        if { [$net_iterm isOutputSignal] } {
-          dict set driver_pins [[$net_iterm getInst] getName]/[[$net_iterm getMTerm] getName] 1
-        }
-      }
-    }
-  }
-  set ::eco_changed_endpoints [dict create]
-  if { [dict size $driver_pins] > 0 } {
-    foreach endpoint [get_fanout -from [get_pins [dict keys $driver_pins]] -endpoints_only -flat] {
-      dict set ::eco_changed_endpoints [get_full_name $endpoint] 1
-    }
-  }
+  set ::eco_changed_endpoints [eco_changed_endpoints $block [concat $changed_cells $swapped_cells]]
   set out [open $::env(REPORTS_DIR)/5_3_eco_round$round.changed w]
   puts $out [join [dict keys $::eco_changed_endpoints] \n]
   close $out
