@@ -167,12 +167,19 @@ export ROUTE_ECO
 # route and at ROUTE_ECO_FULL_MOVE_*_PS for the route from the guides, and
 # rises to the largest loss that the stage measures on a route of that
 # kind, over the endpoints that the round did not touch and that were
-# within ROUTE_ECO_MOVE_WINDOW_PS of slack before. In runM's first round
-# that loss was 11.2 ps of hold (SS) and 3.6 ps of setup (SS); the setup
-# start is the larger loss of runL's routes (+4.91 to -0.64 ps). A delay
-# cell needs setup room for its own delay at SS, ROUTE_ECO_DELAY_CELL_PS
-# (HB1xp67 in the SS Liberty at 20 ps input slew, 28 to 39 ps for 1.4 to
-# 2.9 fF), on top of the setup margin.
+# within ROUTE_ECO_MOVE_WINDOW_PS of slack before. With runS's round-1
+# edits on runS's first route, that loss was 8.9 ps of hold (FF) for the
+# incremental route, which keeps the untouched wires but not their
+# coupling to the rerouted ones, and 10.6 ps for the route from the
+# guides (11.3 ps in runO's second round). Repaired to 11 ps, the same
+# round lost 15.3 ps at FF on an input bus net whose coupled neighbours
+# had been rerouted, and still closed, since each route is judged on its
+# own extraction: the allowance saves rounds, not sign-off. No untouched
+# endpoint came within the window in setup; the setup start is the larger
+# loss of runL's routes (+4.91 to -0.64 ps). A delay cell needs setup room for
+# its own delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in the SS Liberty
+# at 20 ps input slew, 28 to 39 ps for 1.4 to 2.9 fF), on top of the setup
+# margin.
 # Clock pins over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a
 # buffer, routed and extracted before any hold repair. A route that stops on
 # an untouched pin without access point is run again with that pin's net
@@ -183,7 +190,7 @@ export ROUTE_ECO
 # route that still ends with a router violation stops the stage.
 export ROUTE_ECO_EXIT_HOLD_PS       = 2.0
 export ROUTE_ECO_EXIT_SETUP_PS      = 2.0
-export ROUTE_ECO_MOVE_HOLD_PS       = 11.5
+export ROUTE_ECO_MOVE_HOLD_PS       = 9.0
 export ROUTE_ECO_MOVE_SETUP_PS      = 5.6
 export ROUTE_ECO_FULL_MOVE_HOLD_PS  = 11.5
 export ROUTE_ECO_FULL_MOVE_SETUP_PS = 5.6
