@@ -120,6 +120,11 @@ export RUSE_ISH_SDC           = $(SDC_FILE)
 # read over 35 ps on the placement estimate of the tree stage.
 export CTS_SINK_SLEW_PS       = 35
 export CTS_SINK_PASSES        = 4
+# Setup margin (ps, slow corner, placement estimate) of the threshold
+# recovery ahead of the tree stage's hold repair (flow/vt_recovery.tcl). On
+# runS the worst endpoint lost 40 ps of setup from the tree stage's estimate
+# (+6.03 ps) to the first route (-34.55 ps).
+export VT_RECOVERY_TREE_MARGIN_PS = 50
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -217,6 +222,11 @@ export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 # which change no wire, ahead of the final database and DEF.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_eco.tcl
 
+# Setup margin (ps, slow corner, routed) of the threshold recovery in the
+# final stage (flow/vt_recovery.tcl). On runS's final database it kept
+# 59,856 swaps and left +2.09 ps of setup at SS, one session a corner.
+export VT_RECOVERY_FINAL_MARGIN_PS = 2.0
+
 # ------------------------------------------------------------------------------
 # Stage dependencies
 # ------------------------------------------------------------------------------
@@ -230,8 +240,8 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(STAGE_RESULTS)/3_4_place_resized.odb: $(PRE_RESIZE_TCL) $(FLOW_DIR)/place_wire_rc.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_clock_slew.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/vt_recovery.tcl $(FLOW_DIR)/place_wire_rc.tcl $(FLOW_DIR)/cts_finish_sram.tcl $(FLOW_DIR)/cts_port_skew.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_clock_slew.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL) $(PRE_GLOBAL_ROUTE_TCL)
 $(STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_stack_keepout.tcl $(FLOW_DIR)/route_layers.tcl
 $(STAGE_RESULTS)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL) $(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/route_clock_slew.tcl $(FLOW_DIR)/route_eco_extract.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/route_detail_setup.tcl
-$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/route_eco_extract.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(PRE_FINAL_REPORT_TCL) $(FLOW_DIR)/route_eco_extract.tcl $(FLOW_DIR)/vt_recovery.tcl

@@ -64,6 +64,26 @@ report_worst_slack -min
 
 repair_timing_helper -setup
 
+# ------------------------------------------------------------------------------
+# Threshold recovery ahead of hold repair
+# ------------------------------------------------------------------------------
+
+# Cells with setup room go to slower twins before hold is repaired, so that
+# the repair counts their delays: an RVT SDFHx1 switches QN about 6 ps later
+# than the LVT one at FF. The margin covers what setup loses between this
+# estimate and the first route. The post-route stage takes what is left.
+source [file join [file dirname [info script]] vt_recovery.tcl]
+# Hold is not judged here, since the repair below follows. Endpoints
+# already under the margin may lose up to 2 ps to the lighter or heavier
+# loads of swapped neighbours, which the repairs after routing take back.
+# Bands end 27 ps over the margin: on runU each band below that kept a few
+# hundred swaps for two minutes.
+vt_recovery $::env(VT_RECOVERY_TREE_MARGIN_PS) -hold_window -1e6 -setup_tolerance 2.0 -estimate \
+  -bands {400 250 160 110 80 60 45 35 27}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
 # Hold repair fixed every scan path but a few, where a flip-flop's QN feeds
 # both the next SI and setup-critical logic. On those it kept adding buffers
 # that changed nothing until it reached its buffer limit (RSZ-0060), which

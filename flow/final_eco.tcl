@@ -492,9 +492,29 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 \
   utl::warn FLW 917 [format "Setup miss left at %s: %.2f ps (this session)." \
                        [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
 }
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# What setup leaves over goes to slower twins, each band judged one session
+# a corner against the reading before the swaps (vt_recovery.tcl).
+source [file join $::final_eco_flow_dir vt_recovery.tcl]
+set recovered [vt_recovery $::env(VT_RECOVERY_FINAL_MARGIN_PS) -verdict final_eco_corners \
+                 -verdict_odb 6_eco_recovered.odb -before before]
+set recovered_swaps [tcl::mathop::+ 0 {*}[dict values $recovered]]
+
+# The filler matches each cell's threshold implant, so the fill goes in
+# again around the swapped cells
+if { $recovered_swaps > 0 } {
+  remove_fillers
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+
 # The verdict, one session a corner: on the database as it came if no swap
 # was kept, else on a copy of the swapped one
-if { $setup_swaps + $swaps == 0 } {
+if { $setup_swaps + $swaps + $recovered_swaps == 0 } {
   set corners_after $corners_before
 } else {
   write_db $::env(RESULTS_DIR)/6_eco_swapped.odb
