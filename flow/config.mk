@@ -168,23 +168,26 @@ export ROUTE_ECO
 # routed again, and the new wires are extracted and timed at SS, TT and FF.
 # The stage ends once every endpoint is at or over the exit margins at all
 # three, and stops with an error after ROUTE_ECO_ROUNDS rounds otherwise.
-# The movement allowed starts at ROUTE_ECO_MOVE_*_PS for the incremental
-# route and at ROUTE_ECO_FULL_MOVE_*_PS for the route from the guides, and
-# rises to the largest loss that the stage measures on a route of that
-# kind, over the endpoints that the round did not touch and that were
-# within ROUTE_ECO_MOVE_WINDOW_PS of slack before. With runS's round-1
-# edits on runS's first route, that loss was 8.9 ps of hold (FF) for the
-# incremental route, which keeps the untouched wires but not their
-# coupling to the rerouted ones, and 10.6 ps for the route from the
-# guides (11.3 ps in runO's second round). Repaired to 11 ps, the same
-# round lost 15.3 ps at FF on an input bus net whose coupled neighbours
-# had been rerouted, and still closed, since each route is judged on its
-# own extraction: the allowance saves rounds, not sign-off. No untouched
-# endpoint came within the window in setup; the setup start is the larger
-# loss of runL's routes (+4.91 to -0.64 ps). A delay cell needs setup room for
-# its own delay at SS, ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in the SS Liberty
-# at 20 ps input slew, 28 to 39 ps for 1.4 to 2.9 fF), on top of the setup
-# margin.
+# The movement allowed is ROUTE_ECO_MOVE_*_PS for the incremental route,
+# which routes only the nets that a round changed, and starts at
+# ROUTE_ECO_FULL_MOVE_*_PS for the route from the guides, the fallback,
+# rising there to the largest loss that the stage measures on such a route
+# over the endpoints that the round did not touch and that were within
+# ROUTE_ECO_MOVE_WINDOW_PS of slack before (10.6 ps of hold at FF in runS,
+# 11.3 ps in runO's second round). The incremental route keeps the
+# untouched wires but not their coupling to the rerouted ones. With runS's
+# round-1 edits (4,582 delay cells) on runS's first route it moved an
+# untouched endpoint's hold at FF by 6.6 ps at the 99.9th percentile and by
+# 8.9 ps at most, and with 3,099 delay cells by 6.3 and 15.3 ps, on an
+# input bus net whose coupled neighbours had been rerouted. Each route is
+# judged on its own extraction, so an endpoint that moves further costs a
+# round (about half an hour), not sign-off. The allowance is kept at 2 ps,
+# the first route's endpoints under 4 ps at FF being 210 against 4,092
+# under 13.5 ps. No untouched endpoint came within the window in setup;
+# the setup start is the larger loss of runL's routes (+4.91 to -0.64 ps).
+# A delay cell needs setup room for its own delay at SS,
+# ROUTE_ECO_DELAY_CELL_PS (HB1xp67 in the SS Liberty at 20 ps input slew,
+# 28 to 39 ps for 1.4 to 2.9 fF), on top of the setup margin.
 # Clock pins over ROUTE_ECO_CLOCK_SLEW_PS (slow corner, routed) get a
 # buffer, routed and extracted before any hold repair. A route that stops on
 # an untouched pin without access point is run again with that pin's net
@@ -195,7 +198,7 @@ export ROUTE_ECO
 # route that still ends with a router violation stops the stage.
 export ROUTE_ECO_EXIT_HOLD_PS       = 2.0
 export ROUTE_ECO_EXIT_SETUP_PS      = 2.0
-export ROUTE_ECO_MOVE_HOLD_PS       = 9.0
+export ROUTE_ECO_MOVE_HOLD_PS       = 2.0
 export ROUTE_ECO_MOVE_SETUP_PS      = 5.6
 export ROUTE_ECO_FULL_MOVE_HOLD_PS  = 11.5
 export ROUTE_ECO_FULL_MOVE_SETUP_PS = 5.6
@@ -207,14 +210,16 @@ export ROUTE_ECO_MAX_ATTEMPTS       = 12
 export ROUTE_ECO_END_ITERATION      = 24
 export ROUTE_ECO_MARKER_ATTEMPTS    = 1
 export ROUTE_ECO_FULL_REROUTE       = 1
-# Each round routes the whole block again from its guides (full), or the
-# changed nets alone (incremental). The incremental route stopped on pins
+# Each round routes the changed nets alone (incremental), or the whole
+# block again from its guides (full). The incremental route stopped on pins
 # without access point where the first route had left a wire split at a
 # worker edge inside a pin of the same net. The stage joins such splits
 # before each route, and on runS's first route with runS's round-1 edits
-# the incremental route then ended at 0 violations in 29 min. In runJ it
-# had stood at 295 markers (runs/route_run8.rst).
-ROUTE_ECO_ROUTE ?= full
+# the incremental route then ended at 0 violations in 29 min, against
+# 1 h 2 min for the route from the guides. In runJ it had stood at 295
+# markers (runs/route_run8.rst); markers that stand now fall back to the
+# route from the guides.
+ROUTE_ECO_ROUTE ?= incremental
 export ROUTE_ECO_ROUTE
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/route_finish.tcl
 

@@ -1072,11 +1072,16 @@ while { ![eco_closed $result] } {
   if { $::eco_route_kind ne $route_kind } {
     utl::warn FLW 873 "Round $round was repaired for the $route_kind route and fell back to the route from the guides (FLW-0979); its misses are repaired on that route in the next round."
   }
+  # The incremental route keeps its allowance: what it moves comes from
+  # coupling to the nets that the round rerouted, so it shrinks with the
+  # round's edits, and an endpoint that it pushes under the exit margin is
+  # repaired in the next round on that route. Raised to the largest loss,
+  # the allowance would multiply the next round's edits.
   set measured [eco_movement $previous $result $::eco_changed_endpoints round$round]
   dict for {key size} $measured {
     lassign $key corner side
-    if { $size > [dict get $::move_ps $::eco_route_kind $side] } {
-      dict set ::move_ps $::eco_route_kind $side $size
+    if { $::eco_route_kind eq "full" && $size > [dict get $::move_ps full $side] } {
+      dict set ::move_ps full $side $size
     }
   }
   utl::info FLW 887 [format "Round %d (%s route): movement allowed from here on: incremental setup %.2f ps, hold %.2f ps; full setup %.2f ps, hold %.2f ps." \
