@@ -8,21 +8,15 @@
 # swapMaster leaves every wire and adds no cell. The resizer's own swap
 # (repair_timing -sequence vt_swap) is not used, because on runF it removed
 # the detailed wires of the nets on the cells that it swapped.
-#
-# vt_recovery takes a session with the design, its parasitics and the SDC
-# loaded, slow and fast corners. The final stage calls it with its corner
-# sessions as the verdict (final_eco_corners); the tree stage can call it on
-# the placement estimate with a larger margin and no verdict. A global
-# router that follows the database must be in incremental mode first
-# (final_eco.tcl).
 
 # ------------------------------------------------------------------------------
 # RVT views
 # ------------------------------------------------------------------------------
 
-# The flow's lists hold LVT and SLVT only. The RVT views are the kit's files
-# of the same dates, and the corner sessions that this session starts read
-# them from the same variables.
+# A database or session from before RVT entered the flow's lists lacks its
+# masters and views. They are read here from the kit's files of the same
+# dates, and the corner sessions started later read them from the same
+# variables.
 proc vt_recovery_views { } {
   set db [ord::get_db]
   if { [$db findMaster BUFx2_ASAP7_75t_R] eq "NULL" } {
@@ -570,8 +564,10 @@ proc vt_recovery_repair { corner margin_ps hold_window hold_tolerance slew_limit
 # Recovery
 # ------------------------------------------------------------------------------
 
-# margin_ps is the setup margin at the slow corner. Returns a dict of the
-# swaps kept, {from to class} -> count.
+# margin_ps is the setup margin at the slow corner. Endpoints already under
+# it may lose -setup_tolerance ps. -estimate marks a session on placement
+# estimates, and -verdict names the command of the one-corner readings.
+# Returns a dict of the swaps kept, {from to class} -> count.
 proc vt_recovery { margin_ps args } {
   sta::parse_key_args vt_recovery args \
     keys {-corner -hold_window -hold_tolerance -setup_tolerance -bands -verdict -verdict_odb -before} \
