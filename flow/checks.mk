@@ -129,8 +129,16 @@ report-demo:
 HOLD_CELLS_SPEF ?= $(dir $(CHECK_ODB))5_3_eco_route.spef
 HOLD_CELLS_DIR  ?= build/reports/hold_cells/$(notdir $(abspath $(FLOW_WORK)))
 
+# Hold margins of the build: the early repairs, the post-route exit and the
+# post-route repair (exit plus movement allowed; 13.5 ps for release 1.1)
+HOLD_REPAIR_MARGIN_PS ?= 5.0
+HOLD_EXIT_MARGIN_PS   ?= 2.0
+HOLD_ROUTE_MARGIN_PS  ?= 4.0
+
 # $(1) final database, $(2) first route's SPEF, $(3) report folder
 report_hold_cells = env FINAL_ODB=$(1) ROUTE_SPEF=$(2) REPORT_DIR=$(3) SDC=$(CHECK_SDC) \
+  HOLD_REPAIR_MARGIN_PS=$(HOLD_REPAIR_MARGIN_PS) HOLD_EXIT_MARGIN_PS=$(HOLD_EXIT_MARGIN_PS) \
+  HOLD_ROUTE_MARGIN_PS=$(HOLD_ROUTE_MARGIN_PS) \
   PLATFORM_DIR=$(PLATFORM_OUT) THREADS=$(FLOW_THREADS) $(CHECK_OPENROAD) scripts/report_hold_cells.tcl
 
 .PHONY: report-hold-cells report-hold-cells-demo

@@ -15,12 +15,6 @@
 set corners      {slow typical fast}
 set corner_tags  {slow SS typical TT fast FF}
 
-# Margins of the flow (flow/config.mk): HOLD_SLACK_MARGIN for the tree stage
-# and the global route, ROUTE_ECO_EXIT_HOLD_PS plus ROUTE_ECO_MOVE_HOLD_PS for
-# the post-route round
-set repair_margin_ps    5.0
-set exit_margin_ps      2.0
-set route_margin_ps     13.5
 set estimate_window_ps  10.0
 set distribution_ps     {0 1 2 3 4 6 8 10 13.5}
 
@@ -30,10 +24,6 @@ set stage_corners [dict create \
   tree           {slow fast} \
   global_route   {slow fast} \
   post_route     {slow typical fast}]
-set stage_margins [dict create \
-  tree           $repair_margin_ps \
-  global_route   $repair_margin_ps \
-  post_route     $route_margin_ps]
 set stage_titles [dict create \
   tree           "Tree stage" \
   global_route   "Global route" \
@@ -71,6 +61,17 @@ proc require_file { path what } {
   }
   return $path
 }
+
+# Margins of the build (flow/config.mk): HOLD_SLACK_MARGIN for the tree
+# stage and the global route, ROUTE_ECO_EXIT_HOLD_PS plus the movement
+# allowed for the post-route round (13.5 ps in all for release 1.1)
+set repair_margin_ps [require_env HOLD_REPAIR_MARGIN_PS]
+set exit_margin_ps   [require_env HOLD_EXIT_MARGIN_PS]
+set route_margin_ps  [require_env HOLD_ROUTE_MARGIN_PS]
+set stage_margins [dict create \
+  tree           $repair_margin_ps \
+  global_route   $repair_margin_ps \
+  post_route     $route_margin_ps]
 
 set final_odb    [file normalize [require_file [require_env FINAL_ODB] FINAL_ODB]]
 set results_dir  [file dirname $final_odb]
