@@ -107,6 +107,16 @@ proc final_eco_corners { odb_name label } {
   if { $failed } {
     utl::error FLW 880 "A timing session failed ($::env(LOG_DIR)/6_eco_time_${label}_*.log): $message"
   }
+  set result [final_eco_read_timing $summary]
+  foreach corner {slow typical fast} {
+    utl::info FLW 882 [format "%s, %s (one session a corner): worst setup %.2f ps, worst hold %.2f ps." \
+                         $label $corner [dict get $result worst [list $corner setup]] \
+                         [dict get $result worst [list $corner hold]]]
+  }
+  return $result
+}
+
+proc final_eco_read_timing { summary } {
   set result [dict create worst {} misses {}]
   foreach corner {slow typical fast} {
     if { ![file exists $summary.$corner] } {
@@ -134,11 +144,6 @@ proc final_eco_corners { odb_name label } {
   }
   if { [dict size [dict get $result worst]] != 6 } {
     utl::error FLW 877 "The timing summaries $summary.* lack a corner: [dict get $result worst]"
-  }
-  foreach corner {slow typical fast} {
-    utl::info FLW 882 [format "%s, %s (one session a corner): worst setup %.2f ps, worst hold %.2f ps." \
-                         $label $corner [dict get $result worst [list $corner setup]] \
-                         [dict get $result worst [list $corner hold]]]
   }
   return $result
 }
@@ -468,16 +473,20 @@ for { set round 1 } { $round <= 6 } { incr round } {
 utl::info FLW 915 "Threshold swaps kept for hold: $swaps."
 
 # Every signal net keeps its wires
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    utl::warn FLW 907 "Net [$net getName] has no wires after the swaps."
-    incr unrouted
+proc final_eco_wires_kept { } {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      utl::warn FLW 907 "Net [$net getName] has no wires after the swaps."
+      incr unrouted
+    }
+  }
+  if { $unrouted > 0 } {
+    utl::error FLW 909 "$unrouted nets lost their wires in the threshold swaps."
   }
 }
-if { $unrouted > 0 } {
-  utl::error FLW 909 "$unrouted nets lost their wires in the threshold swaps."
-}
+
+final_eco_wires_kept
 
 lassign [final_eco_report "After the threshold swaps (this session)"] setup_after hold_after
 utl::info FLW 908 [format "Port registers %.1f ps from the mean clock arrival after the swaps." \
@@ -524,15 +533,19 @@ foreach {pin side corner slack} [dict get $corners_after misses] {
   utl::warn FLW 881 [format "%s miss at %s, %s (one session a corner): %.2f ps." \
                        [string totitle $side] $corner $pin $slack]
 }
-lassign [final_eco_corner_worst $corners_after] setup_after hold_after
 # The post-route stage has met its exit margins on the same wires, so a miss
 # here means that the two stages disagree, and the block is not handed on.
-if { $setup_after < 1.0 || $hold_after < 1.0 } {
-  utl::error FLW 956 [format "Setup %.2f ps or hold %.2f ps is under 1 ps after the final stage (one session a corner)." \
-                        $setup_after $hold_after]
+proc final_eco_met { result } {
+  lassign [final_eco_corner_worst $result] setup_after hold_after
+  if { $setup_after < 1.0 || $hold_after < 1.0 } {
+    utl::error FLW 956 [format "Setup %.2f ps or hold %.2f ps is under 1 ps after the final stage (one session a corner)." \
+                          $setup_after $hold_after]
+  }
+  utl::info FLW 876 [format "Final stage met: worst setup %.2f ps and worst hold %.2f ps over SS, TT and FF (one session a corner)." \
+                       $setup_after $hold_after]
 }
-utl::info FLW 876 [format "Final stage met: worst setup %.2f ps and worst hold %.2f ps over SS, TT and FF (one session a corner)." \
-                     $setup_after $hold_after]
+
+final_eco_met $corners_after
 
 # Slew and load limits, and clock pins against sign-off's 60 ps at TT (about
 # 76 ps at the slow corner), for the record; a swap cannot mend these.

@@ -77,6 +77,33 @@ proc eco_check { odb_name label } {
   if { ![file exists $spef] } {
     utl::error FLW 998 "The extraction session wrote no SPEF ($log)."
   }
+  eco_time_corners $script $label $summary $endpoints
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::eco_last_spef $spef
+  set result [eco_read_timing $summary $endpoints]
+  foreach corner {slow typical fast} {
+    set counts {}
+    foreach side {setup hold} {
+      if { [dict exists $result misses [list $side $corner]] } {
+        lappend counts [expr {[llength [dict get $result misses [list $side $corner]]] / 2}]
+      } else {
+        lappend counts 0
+      }
+    }
+    utl::info FLW 959 [format "%s, %s: worst setup %.2f ps, worst hold %.2f ps; %d setup and %d hold endpoints under %.1f and %.1f ps." \
+                         $label $corner [dict get $result worst [list $corner setup]] \
+                         [dict get $result worst [list $corner hold]] {*}$counts \
+                         $::env(ROUTE_ECO_EXIT_SETUP_PS) $::env(ROUTE_ECO_EXIT_HOLD_PS)]
+  }
+  utl::info FLW 960 "$label: [expr {[llength [dict get $result clock_slew]] / 2}] clock pins over $::env(ROUTE_ECO_CLOCK_SLEW_PS) ps."
+  set_propagated_clock [all_clocks]
+  return $result
+}
+
+# The three corners side by side, in sessions of their own
+proc eco_time_corners { script label summary endpoints } {
   set threads [expr {max(1, $::env(NUM_CORES) / 3)}]
   set jobs {}
   foreach corner {slow typical fast} {
@@ -93,10 +120,10 @@ proc eco_check { odb_name label } {
       utl::error FLW 883 "The timing session at $corner wrote no summary or endpoint list."
     }
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  set ::eco_last_spef $spef
+}
+
+# Summary and endpoint lists of the three corner sessions, as eco_check returns them
+proc eco_read_timing { summary endpoints } {
   set result [dict create worst {} misses {} clock_slew {} endpoints {}]
   set slacks [dict create]
   foreach file_corner {slow typical fast} {
@@ -142,22 +169,6 @@ proc eco_check { odb_name label } {
   if { [dict size [dict get $result worst]] != 6 } {
     utl::error FLW 958 "The timing summary $summary lacks a corner: [dict get $result worst]"
   }
-  foreach corner {slow typical fast} {
-    set counts {}
-    foreach side {setup hold} {
-      if { [dict exists $result misses [list $side $corner]] } {
-        lappend counts [expr {[llength [dict get $result misses [list $side $corner]]] / 2}]
-      } else {
-        lappend counts 0
-      }
-    }
-    utl::info FLW 959 [format "%s, %s: worst setup %.2f ps, worst hold %.2f ps; %d setup and %d hold endpoints under %.1f and %.1f ps." \
-                         $label $corner [dict get $result worst [list $corner setup]] \
-                         [dict get $result worst [list $corner hold]] {*}$counts \
-                         $::env(ROUTE_ECO_EXIT_SETUP_PS) $::env(ROUTE_ECO_EXIT_HOLD_PS)]
-  }
-  utl::info FLW 960 "$label: [expr {[llength [dict get $result clock_slew]] / 2}] clock pins over $::env(ROUTE_ECO_CLOCK_SLEW_PS) ps."
-  set_propagated_clock [all_clocks]
   return $result
 }
 
@@ -172,6 +183,17 @@ proc eco_closed { result } {
     }
   }
   return 1
+}
+
+proc eco_exit_check { result max_rounds exit_setup_ps exit_hold_ps } {
+  if { ![eco_closed $result] } {
+    foreach key [dict keys [dict get $result misses]] {
+      foreach {pin slack} [lrange [dict get $result misses $key] 0 9] {
+        utl::warn FLW 949 "Left after round $max_rounds: $key at $pin, $slack ps."
+      }
+    }
+    utl::error FLW 950 "Setup or hold is under the exit margins (setup $exit_setup_ps ps, hold $exit_hold_ps ps) after $max_rounds rounds."
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -1114,14 +1136,7 @@ dict for {pin_name targets} $::eco_hold_branches {
 utl::info FLW 983 "Delay cells by round: $delay_cells; [dict size $::eco_hold_branches] pins mended on their branch; $unmended pins left without a fix."
 utl::info FLW 874 "Routes by round: [expr {[llength $routes] ? [join $routes {, }] : {none}}]."
 utl::info FLW 987 "Hold buffers and delay cells after the repair: [hold_cell_count $block]."
-if { ![eco_closed $result] } {
-  foreach key [dict keys [dict get $result misses]] {
-    foreach {pin slack} [lrange [dict get $result misses $key] 0 9] {
-      utl::warn FLW 949 "Left after round $max_rounds: $key at $pin, $slack ps."
-    }
-  }
-  utl::error FLW 950 "Setup or hold is under the exit margins (setup $exit_setup_ps ps, hold $exit_hold_ps ps) after $max_rounds rounds."
-}
+eco_exit_check $result $max_rounds $exit_setup_ps $exit_hold_ps
 utl::info FLW 954 "Post-route closure met in $round rounds: every endpoint at or over $exit_setup_ps ps of setup and $exit_hold_ps ps of hold at SS, TT and FF."
 
 # No extraction follows in this session, for the patch shapes' sake

@@ -320,6 +320,22 @@ proc vt_recovery_unwired_nets { } {
   return $nets
 }
 
+# Every signal net keeps its wires
+proc vt_recovery_wires_kept { unwired_before } {
+  set lost {}
+  foreach name [vt_recovery_unwired_nets] {
+    if { $name ni $unwired_before } {
+      lappend lost $name
+    }
+  }
+  foreach name [lrange $lost 0 19] {
+    utl::warn FLW 856 "Net $name has no wires after the threshold recovery."
+  }
+  if { [llength $lost] > 0 } {
+    utl::error FLW 857 "[llength $lost] nets lost their wires in the threshold recovery."
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Repairs within a band
 # ------------------------------------------------------------------------------
@@ -748,19 +764,7 @@ proc vt_recovery { margin_ps args } {
       [expr {[info exists keys(-before)] ? $keys(-before) : ""}] $margin_ps $hold_window $hold_tolerance
   }
 
-  # Every signal net keeps its wires
-  set lost {}
-  foreach name [vt_recovery_unwired_nets] {
-    if { $name ni $unwired_before } {
-      lappend lost $name
-    }
-  }
-  foreach name [lrange $lost 0 19] {
-    utl::warn FLW 856 "Net $name has no wires after the threshold recovery."
-  }
-  if { [llength $lost] > 0 } {
-    utl::error FLW 857 "[llength $lost] nets lost their wires in the threshold recovery."
-  }
+  vt_recovery_wires_kept $unwired_before
 
   set kept [dict create]
   dict for {inst master} $::vt_recovery(original) {
