@@ -151,3 +151,63 @@ report-hold-cells-demo:
 	mkdir -p $(CHECK_BAD_DIR)
 	scripts/expect_failure.sh "HOLD_CELLS FAIL ROUTE_SPEF $(CHECK_BAD_DIR)/missing.spef does not exist" \
 	  $(call report_hold_cells,$(CHECK_ODB),$(CHECK_BAD_DIR)/missing.spef,$(CHECK_BAD_DIR)/hold_cells)
+
+# ------------------------------------------------------------------------------
+# Stops of the late stages
+# ------------------------------------------------------------------------------
+
+# The databases and timing lists of FLOW_WORK are read only. The sessions
+# write into a flow folder of their own, STOPS_WORK.
+STOPS_ROUTE_ODB  ?= $(FLOW_RESULTS)/5_2_route.odb
+STOPS_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+STOPS_FILL_ODB   ?= $(FLOW_RESULTS)/6_1_fill.odb
+STOPS_FILL_SPEF  ?= $(FLOW_RESULTS)/6_eco.spef
+STOPS_LISTS      ?= $(FLOW_REPORTS)
+STOPS_WORK       ?= build/flow_stops
+STOPS_BAD_DIR    ?= $(CHECK_BAD_DIR)/flow_stops
+
+STOPS_RUN = env BAD_DIR=$(abspath $(STOPS_BAD_DIR)) ROUTE_ODB=$(STOPS_ROUTE_ODB) \
+  PLACED_ODB=$(STOPS_PLACED_ODB) FILL_ODB=$(STOPS_FILL_ODB) FILL_SPEF=$(STOPS_FILL_SPEF) \
+  LISTS_DIR=$(STOPS_LISTS) \
+  $(subst WORK_HOME=$(abspath $(FLOW_WORK)),WORK_HOME=$(abspath $(STOPS_WORK)),$(ORFS_RUN))
+
+# $(1) stop, $(2) message, $(3) extra settings of the run
+flow_stop = scripts/expect_failure.sh "$(2)" \
+  $(STOPS_RUN) $(3) STOP=$(1) RUN_SCRIPT=$(abspath scripts/flow_stops.tcl) RUN_LOG_NAME_STEM=stop_$(1)
+
+.PHONY: flow-stops-demo
+
+# Each stop of the post-route and final stages, the threshold recovery and
+# the corner sessions must end its session on its damaged input with its own
+# message. FLW-0998, FLW-0883 and FLW-0910 need a session that ends well
+# without its output, which the real tool does not do on any input: there a
+# hook that exits, or /bin/true for the extraction, stands in for the session.
+flow-stops-demo:
+	mkdir -p $(STOPS_BAD_DIR)
+	$(STOPS_RUN) RUN_SCRIPT=$(abspath scripts/make_bad_flow_stops.tcl) RUN_LOG_NAME_STEM=make_bad_flow_stops
+	$(call flow_stop,899,[ERROR FLW-0899] ROUTE_ECO_ROUTE is partial,ROUTE_ECO_ROUTE=partial)
+	$(call flow_stop,997,[ERROR FLW-0997] The extraction session failed)
+	$(call flow_stop,998,[ERROR FLW-0998] The extraction session wrote no SPEF)
+	$(call flow_stop,884,[ERROR FLW-0884] A timing session failed)
+	$(call flow_stop,883,[ERROR FLW-0883] The timing session at slow wrote no summary or endpoint list)
+	$(call flow_stop,898,[ERROR FLW-0898] Unparsed line in $(abspath $(STOPS_BAD_DIR))/short_endpoint.endpoints.slow: slow setup u_packet_fifo/stray_pin)
+	$(call flow_stop,897,[ERROR FLW-0897] The endpoint list $(abspath $(STOPS_BAD_DIR))/fast_endpoints_lost.endpoints lacks a corner)
+	$(call flow_stop,957,[ERROR FLW-0957] Unparsed line in $(abspath $(STOPS_BAD_DIR))/unknown_summary.timing.typical: tns typical setup -1234.5)
+	$(call flow_stop,958,[ERROR FLW-0958] The timing summary $(abspath $(STOPS_BAD_DIR))/fast_worst_lost.timing lacks a corner)
+	$(call flow_stop,950,[ERROR FLW-0950] Setup or hold is under the exit margins)
+	$(call flow_stop,869,[ERROR FLW-0869] No timing object for stop_driver?1/Y)
+	$(call flow_stop,892,[ERROR FLW-0892])
+	$(call flow_stop,940,[ERROR FLW-0940] No setup path was found at the slow corner)
+	$(call flow_stop,910,[ERROR FLW-0910] The extraction session wrote no)
+	$(call flow_stop,880,[ERROR FLW-0880] A timing session failed)
+	$(call flow_stop,879,[ERROR FLW-0879] The timing session at fast wrote no summary)
+	$(call flow_stop,878,[ERROR FLW-0878] Unparsed line in $(abspath $(STOPS_BAD_DIR))/unknown_final_line.timing.slow: slack_total slow -1.0)
+	$(call flow_stop,877,[ERROR FLW-0877] The timing summaries $(abspath $(STOPS_BAD_DIR))/typical_worst_lost.timing.* lack a corner)
+	$(call flow_stop,956,[ERROR FLW-0956] Setup 13.75 ps or hold 0.40 ps is under 1 ps after the final stage)
+	$(call flow_stop,909,[ERROR FLW-0909] 1 nets lost their wires in the threshold swaps)
+	$(call flow_stop,857,[ERROR FLW-0857] 1 nets lost their wires in the threshold recovery)
+	$(call flow_stop,850,[ERROR FLW-0850] The RVT LEF gave no RVT masters)
+	$(call flow_stop,851,[ERROR FLW-0851] No RVT view $(abspath $(STOPS_BAD_DIR))/lvt_alone/)
+	$(call flow_stop,860,[ERROR FLW-0860] The corner session wrote no endpoint list)
+	$(call flow_stop,861,[ERROR FLW-0861] Unparsed line in)
+	$(call flow_stop,863,[ERROR FLW-0863] Missed endpoint u_retired_stage/q_reg/D is not in this session)
