@@ -231,6 +231,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_eco.tcl
 # final stage (flow/vt_recovery.tcl). On runS's final database it kept
 # 59,856 swaps and left +2.09 ps of setup at SS, one session a corner.
 export VT_RECOVERY_FINAL_MARGIN_PS = 2.0
+# ORFS erases FILL_CELLS outside the route stage, so the final stage's
+# refill reads it under a name of its own
+export VT_RECOVERY_FILL_CELLS = $(FILL_CELLS)
 
 # ------------------------------------------------------------------------------
 # Stage dependencies

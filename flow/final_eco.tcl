@@ -516,7 +516,7 @@ set recovered_swaps [tcl::mathop::+ 0 {*}[dict values $recovered]]
 # again around the swapped cells
 if { $recovered_swaps > 0 } {
   remove_fillers
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $::env(VT_RECOVERY_FILL_CELLS)
   check_placement -verbose
   global_connect
 }
