@@ -48,6 +48,8 @@ runR          post-route, round 2    +7.0     0        -1.6  0        37,777 -- 
 runQfx        final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 final stage of f15116c on runQ; FAIL on recorded area only
 runS          final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 release 1.1, f15116c, 8 thr; --record PASS; --release PASS
 runT          final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 release 1.1, f15116c, 7 thr; same layout; PASS on runS's record
+runU          global route           +1.9     --       +5.0  --       --     --              1,650     --     tree-stage RVT recovery trial, 9f6fe4c, 6 thr; first route stopped
+incC          post-route on runS     +12.0    --       +2.6  --       0      --              3,705     --     incremental route, hold to 2 + 2 ps, 342 delay cells, 1 round
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last

@@ -86,7 +86,10 @@ scan chains ordered by clock branch, and, on `runS`'s routed design
 every corner in both modes, output hold, port skew, clock and data slew,
 IR drop, and the hand-off views with a check for each. Release 1.1 is
 signed off on two clean builds of f15116c, `runS` and `runT`. The
-pending list (`signoff/pending`) is empty.
+pending list (`signoff/pending`) is empty. Main's flow has since moved on
+toward release 1.2 (section Release 1.2), which is not built or signed
+off yet; the known weaknesses below are those of release 1.1, and the
+release 1.2 section says which of them its flow addresses.
 
 Known weaknesses of the post-route stage, listed and not yet fixed:
 
@@ -193,6 +196,37 @@ passed on them (SPEF 69,308 nets) and every check failed on its damaged
 copy. `runT`'s views are the same layout (record `runs/release_1_1.rst`,
 section 10). The integration notes (doc/integration.rst) give the outline, pins,
 supplies, clocks, budgets, scan chains and views for the chip.
+
+## Release 1.2 (in progress)
+
+Release 1.2 recovers area and leakage with no change of function. Its flow
+is on main (flow commit 943555b) and has not yet been built as a pair or
+signed off, so release 1.1 remains the signed-off release. Against
+f15116c it adds RVT as a library barred from synthesis and the stock
+repairs, a threshold recovery toward RVT in the tree stage (ahead of hold
+repair) and in the final stage (judged one session a corner, then the
+fill placed again), a post-route route of the changed nets alone with
+hold repaired to 2 + 2 ps, mirroring only on a database just loaded (the
+cause of the two global-route paths), a report of hold cells by class
+(`make report-hold-cells`) and the stops' demonstrations
+(`make flow-stops-demo`). The figures so far come from trials on
+`runS`'s saved databases and on the partial build `runU`, not from a
+build of the release commit (record `runs/release_1_2.rst`):
+
+| Figure | Release 1.1 (`runS`) | Trial figure | Trial |
+|---|---|---|---|
+| Hold cells, tree stage | 2,807 | 1,405 | `runU`, tree stage with recovery |
+| Hold cells, global route | 556 | 245 | `runU` |
+| Delay cells, post-route | 4,582 | 342 in one round | trial C on `runS`'s first route |
+| Post-route stage, wall time | 1 h 14 min (8 threads) | 35 min (7 threads) | trial C |
+| Standard-cell leakage at SS | 0.99 mW | about 0.34 mW (estimate) | recovery on `runS`'s final database |
+| Setup / hold after that recovery | +13.75 / +2.14 ps | +2.09 / +8.11 ps | same, one session a corner |
+
+Open for this release: the pair, its sign-off and the `--release` run,
+the DRC window draws, cell area and total power on a build, the input-port
+delay cells (unchanged, section 8 of the record), per-class or per-corner
+early hold margins (not implemented, section 7), and the stops that need
+a real route (FLW-0969 among them).
 
 ## Release 1.1
 
@@ -324,7 +358,12 @@ reports in `runs/`), `make scan-shift` (scan shift through every chain,
 every own check; `SIGNOFF_ARGS=--record` writes runs/signoff.csv),
 `make picture`, `make drc-windows DRC_DIR=...` and `make drc-windows-demo`
 (the windows and markers of one sign-off DRC draw, and the listing failing
-on an unreadable marker line).
+on an unreadable marker line), `make report-hold-cells` and
+`make report-hold-cells-demo` (every hold buffer and delay cell of a build
+by path class, stage and corner), and `make flow-stops-demo` (26 stops of
+the post-route and final stages, the threshold recovery and the corner
+timing sessions, each failing on its own damaged input; it reads a build's
+saved stage databases, by default those of `FLOW_WORK`).
 
 Required tools, all on the build machine: `signoff` (the sign-off command,
 which judges every result here), OpenROAD with OpenROAD-flow-scripts
