@@ -176,8 +176,7 @@ changed endpoints.
 
 Trial A applied ``runS``'s own round-1 edits (16 swaps, 4,582 delay cells)
 to ``runS``'s first route with the incremental route at 8 threads; trial B
-the same stage with hold repaired to 2 + 9 ps. Both are in
-``/var/cache/ruse/w_inc.build`` on this host.
+the same stage with hold repaired to 2 + 9 ps.
 
 ==============================  ===================  ===================  ====================
 Figure                          ``runS`` (full)      Trial A              Trial B
