@@ -108,17 +108,17 @@ for { set chain 0 } { $chain < 15 } { incr chain } {
   lappend core_chain_out "scan_out\[$chain\]"
 }
 set scan_in_ports [get_ports [concat scan_en $core_chain_in]]
-set_input_delay -max [expr {$core_period / 2}] {*}[at_mean_arrival core_clk] $scan_in_ports
+set_input_delay -max [expr {$core_period / 2.0}] {*}[at_mean_arrival core_clk] $scan_in_ports
 set_input_delay -min 0 {*}[at_mean_arrival core_clk] $scan_in_ports
 # Chain 15's registers are few, and the one nearest the mean arrival at the
 # slow corner lies 0.5 ps early at the fast one, so its budget is rounded up.
-set_input_delay -max [expr {$core_period / 2 + 1}] {*}[at_mean_arrival fab_clk] [get_ports {scan_in[15]}]
+set_input_delay -max [expr {$core_period / 2.0 + 1}] {*}[at_mean_arrival fab_clk] [get_ports {scan_in[15]}]
 set_input_delay -min 0 {*}[at_mean_arrival fab_clk] [get_ports {scan_in[15]}]
 
 set scan_out_ports [get_ports $core_chain_out]
-set_output_delay -max [expr {$core_period / 2}] {*}[at_mean_arrival core_clk] $scan_out_ports
+set_output_delay -max [expr {$core_period / 2.0}] {*}[at_mean_arrival core_clk] $scan_out_ports
 set_output_delay -min 0 {*}[at_mean_arrival core_clk] $scan_out_ports
-set_output_delay -max [expr {$core_period / 2 + 1}] {*}[at_mean_arrival fab_clk] [get_ports {scan_out[15]}]
+set_output_delay -max [expr {$core_period / 2.0 + 1}] {*}[at_mean_arrival fab_clk] [get_ports {scan_out[15]}]
 set_output_delay -min 0 {*}[at_mean_arrival fab_clk] [get_ports {scan_out[15]}]
 
 # ------------------------------------------------------------------------------

@@ -149,18 +149,20 @@ module ruse_ish_admission (
     // transfers are not counted yet. The count is therefore stepped once
     // more for every combination of them (no beat, a beat that is not last,
     // a last beat that may need an extra beat, a last beat that cannot; with
-    // or without a result), and the transfers pick the readies at the end.
-    // The output is taken to drain, and a known header length is ignored, so
-    // every combination counts at least as much as the exact update will.
-    wire [7:0] beat_ready_case;
-    wire [7:0] result_ready_case;
-    genvar     combination;
+    // or without a result; with the output beat transferred or held), and
+    // the transfers and the hold pick the readies at the end. A known header
+    // length is ignored, so every combination counts at least as much as the
+    // exact update will.
+    wire [15:0] beat_ready_case;
+    wire [15:0] result_ready_case;
+    genvar      combination;
 
     generate
-        for (combination = 0; combination < 8; combination = combination + 1) begin : g_case
-            localparam [2:0] CODE   = combination;
+        for (combination = 0; combination < 16; combination = combination + 1) begin : g_case
+            localparam [3:0] CODE   = combination;
             localparam [1:0] BEAT   = CODE[1:0];
             localparam       RESULT = CODE[2];
+            localparam       HELD   = CODE[3];
 
             wire       case_mid_packet;
             wire [3:0] case_results_ahead;
@@ -187,11 +189,11 @@ module ruse_ish_admission (
                 .beat_accept        (BEAT != 2'd0),
                 .beat_last          (BEAT[1]),
                 .last_short         (BEAT == 2'd3),
-                        .result_accept      (RESULT == 1),
+                .result_accept      (RESULT == 1),
                 .header_take        (1'b0),
                 .extra_resolved     (1'b0),
                 .extra_dropped      (1'b0),
-                .out_held           (1'b0),
+                .out_held           (HELD == 1),
                 .mid_packet_next    (case_mid_packet),
                 .results_ahead_next (case_results_ahead),
                 .waiting_next       (case_waiting),
@@ -225,16 +227,27 @@ module ruse_ish_admission (
 
     // A beat whose lane 64-H_MAX is empty cannot need an extra beat, whatever
     // the rest of its tkeep holds, so one pin stands for the byte count here.
+    // The output hold comes from pkt_out_tready within the cycle, so it
+    // selects last, between two readies that the transfers have picked.
     wire [1:0] beat_case;
     wire [2:0] taken_case;
+    wire       beat_ready_drain;
+    wire       beat_ready_held;
+    wire       result_ready_drain;
+    wire       result_ready_held;
     wire       result_ready_next;
     wire       beat_ready_next;
 
     assign beat_case  = !beat_accept ? 2'd0 : (!beat_last ? 2'd1 : (beat_lane_free ? 2'd3 : 2'd2));
     assign taken_case = {result_accept, beat_case};
 
-    assign beat_ready_next   = packet_room_next && beat_ready_case[taken_case];
-    assign result_ready_next = !slot_claim && result_ready_case[taken_case];
+    assign beat_ready_drain   = beat_ready_case[{1'b0, taken_case}];
+    assign beat_ready_held    = beat_ready_case[{1'b1, taken_case}];
+    assign result_ready_drain = result_ready_case[{1'b0, taken_case}];
+    assign result_ready_held  = result_ready_case[{1'b1, taken_case}];
+
+    assign beat_ready_next   = packet_room_next && (out_held ? beat_ready_held : beat_ready_drain);
+    assign result_ready_next = !slot_claim && (out_held ? result_ready_held : result_ready_drain);
 
     always @(posedge core_clk) begin
         if (!core_rst_n_sync) begin
