@@ -137,7 +137,8 @@ the lookup, and ``fab_clk`` runs the AHB-Lite table slave and its half of the
 table bridge. The only crossing is that bridge, a held request and a reply,
 each signalled by a toggle through a two-flip-flop synchronizer, so the
 clocks need no phase or frequency relation. The minimum reset time of
-section 4.2 is derived for the periods below. The table gives the clocks in
+section 4.2 holds at the periods below, and the interface specification,
+section 6.3, gives it at other periods. The table gives the clocks in
 each mode.
 
 ============= =========== =================== ================= ============

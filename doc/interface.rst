@@ -79,7 +79,9 @@ Port                     Dir  Description
 ---------------------
 
 The result interface is a valid/ready channel on ``core_clk`` at the south
-edge. There is exactly one result per packet, in packet order.
+edge. There is exactly one result per packet, in packet order. A result is
+taken at an edge at which ``res_valid`` and ``res_ready`` are both high, and
+until then the source may withdraw or change it.
 
 ==================== ===== ================================================
 Port                 Dir   Description
@@ -244,7 +246,8 @@ on the result when both arrive in the same cycle.
 
 Latency is counted from the later of the result's and the first beat's
 acceptance to the transfer of the packet's first output beat. On an idle
-block it is 7 cycles. With ``pkt_out_tready`` held high it never exceeds 9
+block it is 7 cycles when the result comes with or after the first beat, and
+7 less the result's lead, but at least 3, when the result leads. With ``pkt_out_tready`` held high it never exceeds 9
 cycles, for every mix of packet lengths, header lengths and result lags.
 The table gives the register stages, counted in ``core_clk`` edges from the
 edge that accepts the result (E0) on an idle block.
@@ -290,18 +293,20 @@ extra beat found to leave room                 still sets C
 
 The events are applied in the order of the table. A later beat leaves three
 edges after its acceptance at the earliest, ahead of the extra beat that its
-packet still counts, hence its floor of 3. An extra beat stops setting C once
-a later floor has raised the count past it, and removing it then would leave
-C one short, so it stays counted.
+packet still counts, hence its floor of 3. A floor f applied to a drained
+count d leaves only the newest d - f counted extra beats setting C (none when
+d is at most f), and a settled extra beat lowers C only while it still sets
+C, since removing one that no longer sets it would leave C one short.
 
-A packet may be admitted at an edge only if C after that edge's drain is at
-most 8, because its first beat then leaves at most 9 cycles after admission.
+A packet may be admitted at an edge only if C after the previous edge is at
+most 9. C after that edge's drain is then at most 8, so its first beat leaves
+at most 9 cycles after admission unless that edge holds an output beat.
 The ready registers load at each edge the test for the next one, applied to
 the updated count, so the threshold for the registers is C at most 9.
 
 The count itself takes each edge's transfers one edge later, and the ready
-registers step it once more for each transfer that the edge can bring. For
-that step a last beat is classed by its lane 64 - ``H_MAX`` alone and a
+registers step it once more for each combination of transfers that the edge
+can bring, the transfer or hold of an output beat among them. For that step a last beat is classed by its lane 64 - ``H_MAX`` alone and a
 known header length is not used, so a ready can fall for one cycle where the
 exact count would not require it. The 9-cycle bound and the full-rate cases
 of section 4.5 are not affected.
@@ -321,7 +326,7 @@ their first beats, is admitted at full rate.
 The block takes one result and one beat per cycle and sends one beat per
 cycle. A packet of N bytes with an H-byte header takes ceil((N + H) / 64)
 output cycles. Full output rate holds with results that trail their first
-beats by up to 2 cycles or lead them by up to 5, with no table access, and
+beats by up to 2 cycles or lead them by up to 5 input beats, with no table access, and
 with ``pkt_out_tready`` high (section 4.4 states the one exception). A
 header is owed from its result's acceptance until the inserter takes it, two
 edges after the first beat, so the header credit of 8 paces results that
@@ -330,8 +335,9 @@ lead by more.
 4.6 Backpressure
 ----------------
 
-The output stage is a two-entry skid buffer. ``pkt_out_tready`` drives only
-that buffer within its cycle. While it is low, beats are held in order, the
+The output stage is a two-entry skid buffer. Within its cycle
+``pkt_out_tready`` drives only that buffer and the last select ahead of the
+registers of ``pkt_in_tready`` and ``res_ready``. While it is low, beats are held in order, the
 FIFOs fill and the readies fall. No beat or result is lost or repeated.
 
 5. Table port
@@ -521,16 +527,20 @@ new request or as a reply after either domain is reset alone.
 This holds only for a reset that is long enough to reach the far half
 before the near half runs again. Each reset must therefore stay low for at
 least two ``fab_clk`` periods (5 ns), which for ``fab_rst_n`` means two
-``fab_clk`` edges. A shorter ``core_rst_n`` pulse can replay the
-last table access after release, and a single-edge ``fab_rst_n`` pulse can
-end the first access after release on a stale reply.
+``fab_clk`` edges. At other periods, with Tc the ``core_clk`` and Tf the
+``fab_clk`` period (Tc at least 943 ps), ``core_rst_n`` must also stay low for
+more than 3 Tf - 6 Tc and more than 4 Tc - 4 Tf, and ``fab_rst_n`` must be low
+at no fewer than 4 Tc / Tf ``fab_clk`` edges. A shorter ``core_rst_n`` pulse
+can replay the last table access after release, and a single-edge
+``fab_rst_n`` pulse can end the first access after release on a stale reply.
 
 The two resets may overlap, and either may be released first. Each rule of
 sections 6.1 and 6.2 counts from the release of its own reset, so an access
 is performed only when it is taken with ``fab_rst_n`` high, at the fifth
 ``fab_clk`` edge after the rise of ``core_rst_n`` or later. Both clocks must run while either
 reset is low, because the registers behind the synchronizers are reset
-synchronously.
+synchronously. At other times ``fab_clk`` may stop while no table access is
+in progress.
 
 7. Test mode
 ============

@@ -93,9 +93,10 @@ select register that carries read data.
 A beat is registered at E0, written to the packet FIFO at E1, and read by the
 inserter, which writes the output register at E2 at the earliest. Beats
 therefore never wait for anything but their header and the output. The
-output stage is a two-entry skid buffer, so ``pkt_out_tready`` drives only
-that buffer within its cycle, and the inserter and the FIFOs see a registered
-ready.
+output stage is a two-entry skid buffer, so within its cycle
+``pkt_out_tready`` drives only that buffer and the last select ahead of the
+two input readies' registers, and the inserter and the FIFOs see a
+registered ready.
 
 2.3 FIFO depths
 ---------------
@@ -125,8 +126,9 @@ drain count C, the cycles until every admitted output beat has left if
 ``pkt_out_tready`` stays high. A packet admitted at an edge with drain count
 C leaves its first beat at the edge max(7, C + 1) later, so the bound of 9
 cycles holds while C after the edge's drain is at most 8. The ready
-registers decide one edge ahead on the updated count, which drains by one at
-the next edge, so their threshold is C at most 9. The update rules are stated
+registers decide one edge ahead on the updated count, with that edge's
+output hold counted, and the count drains by one at the next edge unless an
+output beat is held there, so their threshold is C at most 9. The update rules are stated
 in the interface specification.
 
 The count includes the pipeline's own fill. A count of output beats alone, as
@@ -148,10 +150,12 @@ at a result lag of 2 cycles.
 
 The ports' transfers arrive 380 ps into the cycle, too late for the count's
 arithmetic, so the count steps on registered transfers one edge late. The
-ready registers step it once more for each of the eight transfers that the
-edge can bring (no beat, a middle beat, a last beat with or without room
-for the longest header; with or without a result), and the transfers then
-only select one of eight precomputed readies. The first placement missed
+ready registers step it once more for each of the sixteen combinations that
+the edge can bring (no beat, a middle beat, a last beat with or without room
+for the longest header; with or without a result; with the output beat
+transferred or held). The transfers then only select one of eight
+precomputed readies for each case of the output, and the hold, which
+``pkt_out_tready`` gives within the cycle, selects last between the two. The first placement missed
 368 ps on the direct form.
 
 3. Clocking, resets and test

@@ -64,7 +64,7 @@ estimates.
 | Detailed routing | no violation | 0 after the first route, 0 after the one post-route route, 0 at sign-off | runS, f15116c, flow and sign-off |
 | DRC | no class beyond a stock block's | 0 judged markers in each of seven draws of 88 windows (230 of 440 windows in all), passes | runS, f15116c, sign-off and `--seed` draws |
 | LVS | clean | no short, no open, no shape missing from the GDS: passes | runS, f15116c, sign-off |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9, and 9 from an idle block | runS, f15116c, sign-off (bench) |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9, also in bursts from an idle block | runS, f15116c, sign-off (bench) |
 | Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runS, f15116c, sign-off (bench) |
 | Cells | about 50,000 | 68,077 standard cells, 7,945 of them hold buffers and delay cells | runS, f15116c |
 | Starting utilization | 46% | 46.1% of the frozen core (17,736 of 38,466 um2) | runS, f15116c, floorplan |
