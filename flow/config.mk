@@ -234,6 +234,13 @@ export VT_RECOVERY_FINAL_MARGIN_PS = 2.0
 # ORFS erases FILL_CELLS outside the route stage, so the final stage's
 # refill reads it under a name of its own
 export VT_RECOVERY_FILL_CELLS = $(FILL_CELLS)
+# Port registers' clock arrivals, in the final stage's own reading at the
+# slow corner (ps from the mean): a register later than the target gets its
+# clock buffer on SLVT, and the stage stops if the spread is still over the
+# maximum. The reading ran 2.4 ps under sign-off's 47.6 ps on runX, against
+# the specification's 47.15 ps.
+export FINAL_PORT_SPREAD_TARGET_PS = 40.0
+export FINAL_PORT_SPREAD_MAX_PS = 44.0
 
 # ------------------------------------------------------------------------------
 # Stage dependencies

@@ -512,6 +512,73 @@ set recovered [vt_recovery $::env(VT_RECOVERY_FINAL_MARGIN_PS) -verdict final_ec
                  -verdict_odb 6_eco_recovered.odb -before before]
 set recovered_swaps [tcl::mathop::+ 0 {*}[dict values $recovered]]
 
+# ------------------------------------------------------------------------------
+# Port register spread
+# ------------------------------------------------------------------------------
+
+# The tree stage balances the port registers on the placement estimate, and
+# the routed clock wires can leave one behind its leaf buffer later than the
+# rest: in runX (7641441) u_packet_fifo.g_input[7].g_last.group_last read
+# 45.2 ps after the mean here and 47.6 ps at sign-off, over the 47.15 ps
+# limit. The buffer that drives such a register's clock pin goes to SLVT,
+# which clocks it earlier, if every port register on that net is after the
+# mean. The verdict below times the result one session a corner. This
+# session's reading ran 2.4 ps under sign-off's on runX, so the stage stops
+# if the spread is still over FINAL_PORT_SPREAD_MAX_PS.
+proc final_eco_port_repair { clock_pins target } {
+  set arrivals [dict create]
+  foreach pin $clock_pins {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set swaps 0
+  foreach pin $clock_pins {
+    set late [expr {[dict get $arrivals [get_full_name $pin]] - $mean}]
+    if { $late <= $target } {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver ""
+    set all_late 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        set driver [$iterm getInst]
+      } else {
+        set load [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if { [dict exists $arrivals $load] && [dict get $arrivals $load] <= $mean } {
+          set all_late 0
+        }
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || !$all_late } {
+      utl::warn FLW 842 [format "Port register %s is %.1f ps after the mean, and its clock driver cannot go faster." \
+                           [get_full_name $pin] $late]
+      continue
+    }
+    set twin [final_eco_flavor $driver SL]
+    if { $twin eq "" } {
+      continue
+    }
+    set old [[$driver getMaster] getName]
+    $driver swapMaster $twin
+    incr swaps
+    utl::info FLW 843 [format "Port register %s %.1f ps after the mean: %s %s to %s, now %.1f ps." \
+                         [get_full_name $pin] $late [$driver getName] $old [$twin getName] \
+                         [expr {[get_property $pin arrival_max_rise] - $mean}]]
+  }
+  return $swaps
+}
+
+set port_swaps [final_eco_port_repair $port_clock_pins $::env(FINAL_PORT_SPREAD_TARGET_PS)]
+set port_spread [final_eco_port_spread $port_clock_pins]
+utl::info FLW 840 [format "Port registers %.1f ps from the mean clock arrival after %d clock buffer swaps." \
+                     $port_spread $port_swaps]
+if { $port_spread > $::env(FINAL_PORT_SPREAD_MAX_PS) } {
+  utl::error FLW 841 [format "Port registers %.1f ps from the mean clock arrival, over %.1f ps." \
+                        $port_spread $::env(FINAL_PORT_SPREAD_MAX_PS)]
+}
+set recovered_swaps [expr {$recovered_swaps + $port_swaps}]
+
 # The filler matches each cell's threshold implant, so the fill goes in
 # again around the swapped cells
 if { $recovered_swaps > 0 } {
