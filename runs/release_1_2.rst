@@ -7,12 +7,15 @@
 Run record: release 1.2
 =========================
 
-Release 1.2 recovers area and leakage on the design of release 1.1 without
-a change of function: the RTL, testbench, reference model, outline, pins,
-grid, limits, port budgets, uncertainties and derates are those of f15116c.
-Its flow changes are judged here on the saved databases of ``runS``, the
-release build of release 1.1, and on the trial build ``runU``. The release
-pair and its sign-off are in section 9.
+Release 1.2 recovers area and leakage on the design of release 1.1. Its
+outline, pins, grid, limits, uncertainties and derates are those of
+f15116c; its RTL and bench carry one mend of the admission after an
+output stall, and its functional SDC the scan port budgets in real
+numbers (section 10). The flow changes are judged in sections 1 to 9 on
+the saved databases of ``runS``, the release build of release 1.1, and
+on the trial build ``runU``. The pair ``runX`` and ``runY`` and its
+sign-off are in section 11, and the final stage's fix tried on a saved
+database in section 13.
 
 1. Hold cells by path class
 ===========================
@@ -335,26 +338,279 @@ on a verdict reading written by hand. FLW-0969, 0947, 0982, 0925, 0926
 and 0970 need a real route and have not been seen to fire; neither have
 FLW-0948 and 0871. The moved checks were not run through a real stage.
 
-10. Release pair
-================
+10. Admission after an output stall, and scan port budgets
+===========================================================
 
-The pair was not built. Two clean clones of 96555b7, ``runV`` (8 threads,
-``make signoff SIGNOFF_ARGS=--record``) and ``runW`` (7 threads, ``make
-all``), were started and stopped in their tree stage when trial F showed
-the refill fault. No DRC draw was made for this release, no sign-off ran
-on any of its builds, and none of its targets has a sign-off figure.
+Two faults found after release 1.1 go into this release's layout.
 
-11. Not run, and weaknesses
+Admission. The look-ahead steps of the ready registers
+(``u_admission.g_case``) tied ``out_held`` low, on the reasoning that an
+output taken to drain counts at least as much as the exact update. That
+holds for the inputs tied low on the safe side (header take, extra beat
+settled or dropped), not for the hold: at an edge that holds an output
+beat the exact update does not drain, so both readies were loaded from a
+count one lower than the one the count register then took, and a packet
+could be admitted with C = 9 after its edge and leave 10 cycles later with
+``pkt_out_tready`` high throughout. The bench now holds every such packet
+to 9 cycles and sweeps one stall cycle over the admissions behind a backed-up long packet.
+On the RTL of release 1.1 (``make sim`` on 7ded7c1 with
+``rtl/ruse_ish_admission.v`` of f15116c) three runs failed, as expected:
+
+.. code-block:: text
+
+   BENCH FAIL backpressure: packet 566 (N 20, H 12): latency 10 cycles, limit 9
+   BENCH FAIL core_reset: packet 85 (N 475, H 8): latency 10 cycles, limit 9
+   BENCH FAIL random: packet 98 (N 263, H 7): latency 10 cycles, limit 9
+
+The mend (7641441) steps the look-ahead for sixteen combinations in place
+of eight, the output beat's transfer or hold among them, and the hold,
+which ``pkt_out_tready`` gives within the cycle, selects last between the
+two readies that the transfers picked. With it all 16 bench items pass
+(``make sim``, 1 min 46 s; and CI on 7ded7c1, rc 0, mutants 2 of 2
+items). Synthesised alone (``synth -flatten`` and ABC to simple gates)
+the admission unit grew from 745 to 931 gates.
+
+The doubled look-ahead loads the exact step's outputs twice as much. In
+``runX``'s tree stage the path from ``u_extra_match.group_full[2]``
+through the exact step and a look-ahead step into
+``u_admission.result_ready`` was 47.0 ps short before repair and 26.9 ps
+after it; global route's repair closed it (setup +0.36 ps at that stage).
+A cheaper form was written and passes the bench (8 look-ahead steps, the
+held case tested against a limit one lower, which is exact or one
+conservative cycle since a floor can only absorb the difference), but it
+was not built, since global route closed the exact form.
+
+Scan port budgets. The functional SDC computed the scan ports' delays as
+``core_period / 2`` in Tcl's integer arithmetic, 471 ps (472 ps for chain
+15), against the 471.5 and 472.5 ps that the integration notes and the
+sign-off configuration state. They are now computed in real numbers.
+
+11. The pair ``runX`` and ``runY`` (7641441)
+============================================
+
+Two clean clones of 7641441 (the flow of 943555b with the admission mend
+and the scan budgets of section 10), each on an empty build folder, were
+started together at 23:46 on one host (15 cores, 47 GB, 15 GB of swap
+added for the post-route stages): ``runX`` as ``make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8 NUM_CORES=8`` and ``runY`` as ``make
+all FLOW_THREADS=7 NUM_CORES=7``. Neither stopped: ``runY`` ended its build
+at 04:08 (exit 0, 4 h 22 min, 22.4 GB at most), and ``runX`` its build,
+sign-off and own checks at 04:26 (exit 2, 4 h 40 min), because sign-off
+failed on one item.
+
+The two builds gave one layout. Every stage database, written as DEF,
+is equal between them from synthesis to the post-route stage's output
+(``5_route``), and their ``6_final.def`` and ``6_final.v`` are equal byte
+for byte; klayout's LayoutDiff found their final GDS equal. Stage times
+and memory are from each stage's log:
+
+============================================== ==================================== ========================================
+Stage (wall time, peak memory)                 ``runX`` (8 threads)                 ``runY`` (7 threads)
+============================================== ==================================== ========================================
+Synthesis to detailed placement                9 min 31 s, 1.71 GB at most          9 min 19 s, 1.71 GB at most
+Tree stage, with threshold recovery            26 min 27 s, 2.27 GB                 26 min 14 s, 2.27 GB
+Global route                                   12 min 2 s, 2.62 GB                  12 min 39 s, 2.62 GB
+First route                                    1 h 13 min 45 s, 18.2 GB             1 h 21 min 33 s, 18.0 GB
+Post-route stage (3 rounds)                    1 h 24 min 35 s, 21.9 GB             1 h 31 min 31 s, 21.9 GB
+Final stage (recovery and report)              16 min 41 s, 5.0 GB                  24 min 17 s, 5.0 GB
+============================================== ==================================== ========================================
+
+Figures of both builds (equal in every line of the flow's own messages
+quoted here):
+
+============================================== ===================================================================
+Figure                                         ``runX`` and ``runY``
+============================================== ===================================================================
+Tree stage: recovery swaps kept                50,780 (40,233 combinational and 9,844 flip-flops LVT to RVT),
+                                               setup -26.98 ps at SS on the estimate; 2,014 hold buffers
+                                               (1,824 endpoints)
+Global route                                   429 slew buffers in 203 nets; setup repaired to +0.36 ps;
+                                               253 hold buffers
+First route                                    0 violations; SS setup -7.58, hold -14.85; FF hold -12.98 ps
+Post-route rounds (delay cells, route time)    187 (25.9 min), 18 (24.9 min), 4 (21.6 min) at 8 threads;
+                                               0 router violations at every route
+Exit of the post-route stage                   setup +8.04 ps at SS; hold +10.49, +8.71, +4.03 ps at SS, TT, FF
+Final stage                                    7,642 recovery swaps; setup +2.12 ps at SS, hold +4.03 ps at FF
+                                               (FLW-0876, one session a corner); port registers 45.2 ps
+                                               from the mean in the stage's own reading
+Hold buffers and delay cells                   2,476 (tree 2,014, global route 253, post-route 209)
+Standard cells                                 63,214 (57,791 RVT, 4,837 LVT, 586 SLVT)
+============================================== ===================================================================
+
+The movement of untouched endpoints between routes stayed within what
+the rounds catch: at FF hold near the margin, 3.68 ps in round 2 against
+the 2 ps the incremental route allows, so round 2 left two endpoints at
++0.25 ps and round 3 mended them with four cells.
+
+Sign-off of ``runX`` (``signoff run signoff/ruse_ish.toml -j 8 --record``,
+run by ``make signoff`` in its clone; 32 min) ended **SIGNOFF FAIL**, 27
+passed, failed ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 16 items passed, 1916 s
+           fail port_skew/func/SS/core_clk: 0.047594 ns (at most 0.04715),
+           u_packet_fifo.g_input[7].g_last.group_last$_DFF_P_/CLK at 0.389,
+           mean 0.3414; 1 of 1378 port registers over
+   PASS  slack        42 of 42 items passed
+           setup/func/SS 0.002121 ns, hold/func/FF 0.004025 ns
+   PASS  power        4 of 4 items passed  (83.57 mW, workload, SS)
+   PASS  ir           drop/VDD 2.4981 %, drop/VSS 2.3294 %
+   PASS  mutants      2 of 2 items passed
+           survivor 6: u_admission.g_case[11].u_step_ahead.any_ahead stuck at 0
+           survivor 29: u_admission.g_case[15].u_step_ahead.any_ahead inverted
+
+It wrote ``runs/signoff.csv`` in ``runX``'s clone; that record is not
+committed, since the run did not pass. The own checks in the same
+command passed (scan shift, 16 chains in 1,448 cycles; four-state; reset
+tree; track share; SLVT share 0.93%; GDS layers), each demonstration
+failed as it must, and the own port-skew check failed at SS on the same
+register (47.6 ps) and passed at FF (37.2 ps). ``runY``'s plain sign-off,
+the ``--release`` run and the views' hand-off were not run on this pair.
+
+Other sign-off figures of ``runX``: setup at SS, TT and FF +2.12, +138.8
+and +218.8 ps; hold +10.17, +5.68 and +4.03 ps, the same in both modes;
+output hold +86.3, +53.7 and +33.4 ps; port registers at TT and FF 42.1
+and 37.2 ps from the mean; clock slew at TT 39.9 ps; data slew 315.6 ps
+of 320 at SS (``place13989/A``), capacitance 13.7 of 23.0 fF at FF; cell
+area 9,324.9 um2; power 83.57 mW (SRAMs 74.83, clock 2.74, registers
+2.83, combinational 3.17; leakage 2.10).
+
+Leakage at SS by class and threshold, summed from sign-off's per-instance
+table (``power/instances.tsv``; clock tree counts the drivers of clock
+nets and the clock gates):
+
+================ ========== ========== ========== ==========
+Class            LVT (mW)   RVT (mW)   SLVT (mW)  All (mW)
+================ ========== ========== ========== ==========
+SRAMs            --         --         --         1.8046
+Flip-flops       0.0208     0.0370     0.0012     0.0590
+Clock tree       0.0227     --         --         0.0227
+Combinational    0.0990     0.0706     0.0463     0.2160
+All              0.1425     0.1076     0.0475     2.1022
+================ ========== ========== ========== ==========
+
+Standard cells leak 0.298 mW against release 1.1's 0.99 mW (sign-off,
+``runS``); release 1.1's split by class and threshold was not kept and
+its database is gone with the host, so no per-class figure stands before.
+
+The port register's cause. In the tree stage the registers of
+``u_packet_fifo.g_input[7]`` lay from -34.0 to +10.9 ps of the mean, so
+the stage put two buffers (``port_skew_buffer_13`` and ``_15``) above
+that branch's clock gate to draw the early ones in. ``group_last`` sits
+behind a leaf buffer of its own (``tree_sink_buffer_7516152``, BUFx4 LVT,
+86.7 ps with its wire at SS) and so rose with the branch to +34.3 ps on
+the estimate, and to 47.6 ps on the routed wires at sign-off. The final
+stage read 45.2 ps in its own session and had no stop on it.
+
+The fix (0e8a202). The final stage now swaps the clock driver of every
+port register more than ``FINAL_PORT_SPREAD_TARGET_PS`` (40) after the mean
+to SLVT, when every port register on that net is after the mean, before
+its refill and its verdict one session a corner, and stops (FLW-0841) if
+the spread is still over ``FINAL_PORT_SPREAD_MAX_PS`` (44). On ``runX``'s
+final database the procedure made one swap, that buffer, from +45.3 to
++35.0 ps, spread 37.6 ps in the session; the own port-skew check on that
+database read 39.4 ps at SS and 33.2 ps at FF. ``runY``'s clone was
+fast-forwarded to 0e8a202 and its final stage run again on its saved
+post-route database (``runYfx``); section 13 gives what that showed.
+A new pair of the fixed flow is the next step.
+
+DRC draws on ``runX``'s final GDS, each ``signoff run
+signoff/ruse_ish.toml --only drc --seed N -j 2 --out
+build/signoff/drc_seedN`` from the working checkout with ``build`` linked
+to ``runX``'s folder, four side by side (about 20 min a round), drc
+passing in each (0 judged markers, 41,436 to 43,153 markers in rules
+that stock blocks break, not judged). Counted by the grid cell (40 by 11
+over the die) that holds each window's centre with ``make drc-windows``
+(exit 0 on each draw) and a count of distinct cells made by hand:
+
+======== ================ ============== ============ ===================
+Round    Seeds            Windows drawn  New windows  Distinct, of 440
+======== ================ ============== ============ ===================
+1        2, 3, 4, 5       191            191          191
+2        6, 7, 8, 9       196            41           232
+3        10, 11, 12, 13   203            21           253
+======== ================ ============== ============ ===================
+
+Round 3 added 21 windows, so the draws have not reached a round that adds
+fewer than five. Round 4 (seeds 14 to 17) was running when this record
+was written, and its count is not in it. The 187 windows that no draw
+reached lie over the SRAMs or between them in their band along the south
+edge (105), in that band beyond the SRAMs at its west and east ends (27),
+at the core's west and east ends above the band (52, the five outer
+columns each side), and in the middle of the core (3). The draws favour
+the middle of the core: of the 88 windows a draw, none fell over most of
+the SRAMs.
+
+12. Not run, and weaknesses
 ===========================
 
-* The release pair, its sign-off, the ``--release`` run and the DRC
-  window draws.
-* A full build through the final stage with every change together.
-* The tree stage's recovery takes about 25 min at 6 threads.
+* Release 1.2 is not signed off: ``runX`` failed sign-off on one port
+  register's clock arrival (section 11). A new pair of the fixed flow,
+  its sign-off, the other build's plain sign-off against the record and
+  the ``--release`` run have not been made. The targets have the pair's
+  sign-off figures, but no signed-off release stands behind them.
+* The fix of the final stage (0e8a202) has run on a saved post-route
+  database only (section 13), not in a clean build.
+* Two mutants survived the sign-off's mutant check on 7641441, which
+  passed (its bars held): ``g_case[11]``'s ``any_ahead`` stuck at 0 in
+  ``queue_push``, and ``g_case[15]``'s ``any_ahead`` inverted in
+  ``ahead_up``. Both sit in the held cases of the look-ahead. The first
+  is read as equivalent (with results ahead no first beat waits, so
+  ``waiting`` is 0 and the wrong push leaves the test below the queue
+  depth), which was reasoned, not proved; the second was not traced. The
+  bench is locked for this release, so no better test was written.
+* The data slew at SS reached 315.6 ps of 320 (``place13989/A``), against
+  269 ps in release 1.1; the recovery's slew guard (240 ps, or no worse
+  than before) did not catch that net's rise, which was not traced.
+* The DRC draws did not reach a round that adds fewer than five windows
+  (section 11), and the windows over the SRAMs and at both ends of the
+  core were rarely or never drawn.
+* The tree stage's recovery takes about 26 min at 7 and 8 threads.
 * The hold report's table and its summary line disagree by one cell
   between two classes (118 and 1,229 against 119 and 1,228).
 * The incremental route's movement is not bounded; trial B's largest loss
-  was 15.3 ps, and only the rounds catch it.
+  was 15.3 ps, and only the rounds catch it (``runX``: 3.68 ps at FF
+  near the margin in round 2, a third round).
 * The RVT FF views of XOR2, XNOR2 and HAxp5 in the kit come from a later
   library version; those cells are kept off the recovery.
-* The mixed-threshold rows were not checked by the DRC deck.
+* The mixed-threshold rows passed the DRC deck in every drawn window;
+  rows in undrawn windows were not checked.
+
+13. The final stage's fix on ``runY``'s saved database (``runYfx``)
+====================================================================
+
+``runY``'s clone was fast-forwarded to 0e8a202, its final-stage outputs
+(``6_*``) removed, and ``make final FLOW_THREADS=7 NUM_CORES=7`` then
+``make all`` run again on its saved post-route database, at 04:35 beside
+the DRC draws. The stage repeated ``runX``'s recovery (7,642 swaps,
+setup +2.12 ps at SS) and then:
+
+.. code-block:: text
+
+   [INFO FLW-0843] Port register u_packet_fifo.g_input[7].g_last.group_last$_DFF_P_/CLK
+                   45.3 ps after the mean: tree_sink_buffer_7516152 BUFx4_ASAP7_75t_L
+                   to BUFx4_ASAP7_75t_SL, now 35.0 ps.
+   [INFO FLW-0840] Port registers 37.6 ps from the mean clock arrival after 1 clock buffer swaps.
+   [INFO FLW-0876] Final stage met: worst setup 2.12 ps and worst hold 4.03 ps
+                   over SS, TT and FF (one session a corner).
+
+It then wrote the GDS and views (``make all``). Sign-off on that
+database, ``signoff run signoff/ruse_ish.toml --only clocks,slack,electrical
+-j 6 --out build/signoff/fx_timing`` in ``runY``'s clone (SIGNOFF PARTIAL,
+the three checks passed, 14 min):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+     port_skew/func/SS/core_clk  0.039351 ns (at most 0.04715),
+       u_packet_fifo.g_input[7].group_run[5]$_DFF_P_/CLK; 0 of 1378 over
+     port_skew/func/TT/core_clk  0.035481 ns;  port_skew/func/FF/core_clk  0.033208 ns
+     setup/func/SS 0.002121 ns;  hold/func/SS 0.011023, TT 0.005683, FF 0.004025 ns
+
+The swap moved hold at SS from +10.17 to +11.02 ps and left every other
+slack, slew and clock figure as in ``runX``. This is one database with
+one stage run again, not a clean build, and no other check ran on it;
+the next pair is built from 0e8a202 or later.

@@ -50,6 +50,9 @@ runS          final, full sign-off   +13.8    0        +2.1  0        37,751 9,5
 runT          final, full sign-off   +13.8    0        +2.1  0        37,751 9,570           7,945     68,077 release 1.1, f15116c, 7 thr; same layout; PASS on runS's record
 runU          global route           +1.9     --       +5.0  --       --     --              1,650     --     tree-stage RVT recovery trial, 9f6fe4c, 6 thr; first route stopped
 incC          post-route on runS     +12.0    --       +2.6  --       0      --              3,705     --     incremental route, hold to 2 + 2 ps, 342 delay cells, 1 round
+runX          final, full sign-off   +2.1     0        +4.0  0        36,577 9,325           2,476     63,214 release 1.2 try, 7641441, 8 thr; 3 rounds; FAIL: port skew 47.6 ps at SS
+runY          final                  +2.1     0        +4.0  0        36,577 --              2,476     63,214 release 1.2 try, 7641441, 7 thr; same layout as runX; no sign-off
+runYfx        final stage on runY    +2.1     0        +4.0  --       --     --              2,476     63,214 0e8a202's final stage on runY's post-route db; clocks, slack, electrical PASS
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last

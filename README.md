@@ -86,10 +86,12 @@ scan chains ordered by clock branch, and, on `runS`'s routed design
 every corner in both modes, output hold, port skew, clock and data slew,
 IR drop, and the hand-off views with a check for each. Release 1.1 is
 signed off on two clean builds of f15116c, `runS` and `runT`. The
-pending list (`signoff/pending`) is empty. Main's flow has since moved on
-toward release 1.2 (section Release 1.2), which is not built or signed
-off yet; the known weaknesses below are those of release 1.1, and the
-release 1.2 section says which of them its flow addresses.
+pending list (`signoff/pending`) is empty. Main has since moved on
+toward release 1.2 (section Release 1.2): its pair was built and closed,
+but failed sign-off on one port register's clock arrival, and the fix is
+not yet built clean. The known weaknesses below are those of release
+1.1; the release 1.2 section and its record say which of them its flow
+addresses and what it leaves.
 
 Known weaknesses of the post-route stage, listed and not yet fixed:
 
@@ -199,34 +201,54 @@ supplies, clocks, budgets, scan chains and views for the chip.
 
 ## Release 1.2 (in progress)
 
-Release 1.2 recovers area and leakage with no change of function. Its flow
-is on main (flow commit 943555b) and has not yet been built as a pair or
-signed off, so release 1.1 remains the signed-off release. Against
-f15116c it adds RVT as a library barred from synthesis and the stock
-repairs, a threshold recovery toward RVT in the tree stage (ahead of hold
-repair) and in the final stage (judged one session a corner, then the
-fill placed again), a post-route route of the changed nets alone with
-hold repaired to 2 + 2 ps, mirroring only on a database just loaded (the
-cause of the two global-route paths), a report of hold cells by class
-(`make report-hold-cells`) and the stops' demonstrations
-(`make flow-stops-demo`). The figures so far come from trials on
-`runS`'s saved databases and on the partial build `runU`, not from a
-build of the release commit (record `runs/release_1_2.rst`):
+Release 1.2 recovers area and leakage, and carries two mends found after
+release 1.1: the admission now counts an edge's output hold in the ready
+registers' look-ahead (a packet admitted right after a held output beat
+could leave 10 cycles after admission), and the functional SDC computes
+the scan port budgets in real numbers (471.5 and 472.5 ps, as the
+integration notes state; they were 471 and 472). Against f15116c its flow
+adds RVT as a library barred from synthesis and the stock repairs, a
+threshold recovery toward RVT in the tree stage (ahead of hold repair)
+and in the final stage (judged one session a corner, then the fill placed
+again), a post-route route of the changed nets alone with hold repaired
+to 2 + 2 ps, mirroring only on a database just loaded, a report of hold
+cells by class (`make report-hold-cells`) and the stops' demonstrations
+(`make flow-stops-demo`).
 
-| Figure | Release 1.1 (`runS`) | Trial figure | Trial |
+**Not signed off yet.** Two clean clones of 7641441 were built side by
+side, `runX` (`make signoff SIGNOFF_ARGS=--record`, 8 threads) and `runY`
+(`make all`, 7 threads). Both closed every route with 0 router
+violations and gave one layout (equal DEF at every stage, equal final
+netlist and GDS). `runX`'s sign-off ended SIGNOFF FAIL, 27 checks passed and one failed
+(`clocks`, 1 of its 16 items): one port register, `u_packet_fifo.g_input[7].g_last.group_last`,
+is clocked 47.6 ps after the mean at SS against the 47.15 ps limit (a
+leaf buffer in a branch that the tree stage had delayed). The final
+stage now swaps such a register's clock buffer to SLVT and stops if the
+spread stays over 44 ps in its own reading (0e8a202). Tried on `runY`'s
+saved post-route database, that stage made the one swap, and sign-off's
+clocks, slack and electrical checks then passed on it (port registers
+39.4 ps at SS; record `runs/release_1_2.rst`, sections 11 and 13). A new pair of the fixed flow, its
+sign-off and the `--release` run are the next step. Release 1.1 remains
+the signed-off release.
+
+Figures of `runX` (sign-off, 7641441) beside release 1.1's `runS`
+(f15116c), against the targets of release 1.2:
+
+| Figure | Target | Release 1.1 (`runS`) | `runX`, 7641441 |
 |---|---|---|---|
-| Hold cells, tree stage | 2,807 | 1,405 | `runU`, tree stage with recovery |
-| Hold cells, global route | 556 | 245 | `runU` |
-| Delay cells, post-route | 4,582 | 342 in one round | trial C on `runS`'s first route |
-| Post-route stage, wall time | 1 h 14 min (8 threads) | 35 min (7 threads) | trial C |
-| Standard-cell leakage at SS | 0.99 mW | about 0.34 mW (estimate) | recovery on `runS`'s final database |
-| Setup / hold after that recovery | +13.75 / +2.14 ps | +2.09 / +8.11 ps | same, one session a corner |
+| Hold buffers and delay cells | at most 3,970 | 7,945 | 2,476 (tree 2,014, global route 253, post-route 209), met |
+| Cell area | at most 9,350 um2 | 9,569.7 um2 | 9,324.9 um2, met |
+| Leakage, workload at SS | at most 2.29 mW, standard cells at most half of 1.1's | 2.79 mW (SRAMs 1.80, cells 0.99) | 2.10 mW (SRAMs 1.80, cells 0.30), met |
+| Total power, workload at SS | below 84.89 mW | 84.89 mW | 83.57 mW, met |
+| SLVT share | at most 35% | 2.14% | 0.93% (586 of 63,214; 57,791 RVT) |
+| Setup / hold, SS, TT and FF, both modes | at least +1 ps on each of two clean builds | +13.75 / +2.14 ps | +2.12 / +4.03 ps on both builds (equal layouts), met |
+| Port registers from the mean at SS | <= 47.15 ps | 36.3 ps | 47.6 ps, **fails**; 39.4 ps after the fix of 0e8a202 on `runYfx` (one stage run again, not a clean build) |
+| Post-route stage wall time, 8 threads | reported | 1 h 14 min | 1 h 24 min 35 s, 3 rounds (route 25.9, 24.9 and 21.6 min) |
+| Data slew at SS | 320 ps | 269 ps | 315.6 ps |
+| DRC | no class beyond a stock block's | 0 judged markers, 230 of 440 windows | 0 judged markers in every draw; windows in record section 11 |
 
-Open for this release: the pair, its sign-off and the `--release` run,
-the DRC window draws, cell area and total power on a build, the input-port
-delay cells (unchanged, section 8 of the record), per-class or per-corner
-early hold margins (not implemented, section 7), and the stops that need
-a real route (FLW-0969 among them).
+The latency row of the targets table above holds on the mended RTL as
+well: `runX`'s sign-off bench gave latency 9 and throughput 100.
 
 ## Release 1.1
 
