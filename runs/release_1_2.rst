@@ -527,20 +527,22 @@ over the die) that holds each window's centre with ``make drc-windows``
 ======== ================ ============== ============ ===================
 Round    Seeds            Windows drawn  New windows  Distinct, of 440
 ======== ================ ============== ============ ===================
-1        2, 3, 4, 5       191            191          191
-2        6, 7, 8, 9       196            41           232
-3        10, 11, 12, 13   203            21           253
+record   default          88             88           88
+1        2, 3, 4, 5       191            118          206
+2        6, 7, 8, 9       196            36           242
+3        10, 11, 12, 13   203            19           261
+4        14, 15, 16, 17   202            16           277
 ======== ================ ============== ============ ===================
 
-Round 3 added 21 windows, so the draws have not reached a round that adds
-fewer than five. Round 4 (seeds 14 to 17) was running when this record
-was written, and its count is not in it. The 187 windows that no draw
+Round 4 added 16 windows, so the draws have not reached a round that adds
+fewer than five; no fifth round was run before this record was landed.
+Each draw took 20 to 23 min at ``-j 2``. The 163 windows that no draw
 reached lie over the SRAMs or between them in their band along the south
-edge (105), in that band beyond the SRAMs at its west and east ends (27),
-at the core's west and east ends above the band (52, the five outer
-columns each side), and in the middle of the core (3). The draws favour
-the middle of the core: of the 88 windows a draw, none fell over most of
-the SRAMs.
+edge (87), in that band beyond the SRAMs at its west and east ends (27),
+at the core's west and east ends above the band (48, the five outer
+columns each side), and in the middle of the core (1). The draws favour
+the middle of the core; windows over the SRAMs and at both ends come up
+rarely.
 
 12. Not run, and weaknesses
 ===========================
@@ -564,8 +566,9 @@ the SRAMs.
   269 ps in release 1.1; the recovery's slew guard (240 ps, or no worse
   than before) did not catch that net's rise, which was not traced.
 * The DRC draws did not reach a round that adds fewer than five windows
-  (section 11), and the windows over the SRAMs and at both ends of the
-  core were rarely or never drawn.
+  (section 11: 277 of 440 windows with the record run's draw and four
+  rounds, the fourth adding 16); 163 windows, most over the SRAMs or at both ends of the core,
+  were never drawn.
 * The tree stage's recovery takes about 26 min at 7 and 8 threads.
 * The hold report's table and its summary line disagree by one cell
   between two classes (118 and 1,229 against 119 and 1,228).

@@ -245,7 +245,7 @@ Figures of `runX` (sign-off, 7641441) beside release 1.1's `runS`
 | Port registers from the mean at SS | <= 47.15 ps | 36.3 ps | 47.6 ps, **fails**; 39.4 ps after the fix of 0e8a202 on `runYfx` (one stage run again, not a clean build) |
 | Post-route stage wall time, 8 threads | reported | 1 h 14 min | 1 h 24 min 35 s, 3 rounds (route 25.9, 24.9 and 21.6 min) |
 | Data slew at SS | 320 ps | 269 ps | 315.6 ps |
-| DRC | no class beyond a stock block's | 0 judged markers, 230 of 440 windows | 0 judged markers in every draw; windows in record section 11 |
+| DRC | no class beyond a stock block's | 0 judged markers, 230 of 440 windows | 0 judged markers in each of 17 draws (the record run's and four rounds of four), 277 of 440 windows; the stop rule (a round adding under 5) not reached, the fourth added 16 |
 
 The latency row of the targets table above holds on the mended RTL as
 well: `runX`'s sign-off bench gave latency 9 and throughput 100.
