@@ -17,14 +17,15 @@ flat on ASAP7 with the metal stack cut at M7 and runs its packet path at
 1.06 GHz. The interface specification gives the behaviour at the ports, and
 the implementation plan gives the floorplan, clocking and power grid.
 
-The hand-off is release 1.1, built from commit f15116c as run ``runS``
-(``make all FLOW_THREADS=8 NUM_CORES=8`` from a clean clone on an empty
-build folder), whose ``signoff run --release`` ended SIGNOFF PASS. A
-second clean build of the same commit, ``runT`` at 7 threads, gave the
-same layout and passed sign-off against ``runS``'s record (run record of
-release 1.1, section 10). The views and figures here are ``runS``'s. Each
+The hand-off is release 1.2, built from commit 6866f99 (flow and design of
+0e8a202) as run ``runZ`` (``make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=8 NUM_CORES=8`` from a clean clone on an empty build folder),
+whose ``signoff run --release`` ended SIGNOFF PASS. A second clean build
+of the same commit, ``runW`` at 7 threads, gave the same layout and passed
+sign-off against ``runZ``'s record (run record of release 1.2, section
+14). The views and figures here are ``runZ``'s. Each
 table names the run of its figures: the outline, clock arrival, scan,
-power, view and results tables give ``runS``; the tables that no run
+power, view and results tables give ``runZ``; the tables that no run
 measures (pins, supplies, budgets) follow
 the constraints and the floorplan. Each figure is given once, in a table,
 and those that rest on the SRAMs' typical-only views are marked as
@@ -41,13 +42,13 @@ outline.
 ================================ ============================================ ==============
 Item                             Value                                        Run
 ================================ ============================================ ==============
-Die                              394.63 x 102.33 um (40,382.7 um2)            runS
-Core                             392.47 x 98.01 um (38,466.2 um2), x from     runS
+Die                              394.63 x 102.33 um (40,382.7 um2)            runZ
+Core                             392.47 x 98.01 um (38,466.2 um2), x from     runZ
                                  1.08 to 393.55 um, y from 2.16 to 100.17 um
 Die area limit at sign-off       40,383 um2                                   --
-Standard cells                   68,077 routed, 7,945 of them hold buffers    runS
+Standard cells                   63,214 routed, 2,476 of them hold buffers    runZ
                                  and delay cells
-Standard-cell area               9,569.7 um2                                  runS
+Standard-cell area               9,324.9 um2                                  runZ
 ================================ ============================================ ==============
 
 The margin between core and die is 20 sites (1.08 um) on the east and west
@@ -157,14 +158,14 @@ enable is ``scan_en``.
 Port budgets count from the mean clock arrival at the registers of the
 block, so its clock insertion delay is part of every arc of the timing
 models. The models of a run carry its own figure. The table gives the mean
-arrival of each clock at its registers on ``runS``, as sign-off measured it
+arrival of each clock at its registers on ``runZ``, as sign-off measured it
 with extracted parasitics.
 
 ============= =========== =========== ===========
 Clock         SS          TT          FF
 ============= =========== =========== ===========
-``core_clk``  343.2 ps    257.0 ps    208.5 ps
-``fab_clk``   92.1 ps     70.8 ps     59.0 ps
+``core_clk``  341.4 ps    256.4 ps    208.6 ps
+``fab_clk``   98.3 ps     77.2 ps     65.7 ps
 ============= =========== =========== ===========
 
 4.2 Resets
@@ -240,13 +241,13 @@ within one clock domain. Shift runs both clocks at 100 MHz with ``scan_mode``
 and ``scan_en`` high. The table gives the chains.
 
 ========== ============ ======================================= =====================
-Chains     Clock        Ports                                   Length (runS)
+Chains     Clock        Ports                                   Length (runZ)
 ========== ============ ======================================= =====================
 0 to 14    ``core_clk`` ``scan_in[14:0]``, ``scan_out[14:0]``   723 or 724 flip-flops
 15         ``fab_clk``  ``scan_in[15]``, ``scan_out[15]``       157 flip-flops
 ========== ============ ======================================= =====================
 
-On the final database of ``runS`` chains 2, 5, 8, 11 and 14 hold 724
+On the final database of ``runZ`` chains 2, 5, 8, 11 and 14 hold 724
 flip-flops and the other ten ``core_clk`` chains hold 723, 11,007 scan
 flip-flops in all. Within each chain the flip-flops are ordered by clock
 branch and then by location. The scan shift simulation passed all 16
@@ -283,12 +284,12 @@ The table gives the block's own figures.
 =========================== ============================================== ==============
 Figure                      Value                                          Run
 =========================== ============================================== ==============
-Block power                 84.89 mW (estimate): SRAMs 74.83, logic 10.06,  runS, sign-off
-                            leakage 2.79 of the total
-VSS drop                    16.2 mV, 2.58% (estimate), worst at            runS, sign-off
-                            (142.0, 45.9) um, above the macro row
-VDD drop                    16.9 mV, 2.68% (estimate), worst at            runS, sign-off
-                            (302.3, 46.2) um, above the macro row
+Block power                 83.57 mW (estimate): SRAMs 74.83, logic 8.74,   runZ, sign-off
+                            leakage 2.10 of the total
+VSS drop                    14.7 mV, 2.33% (estimate), worst at            runZ, sign-off
+                            (135.6, 56.2) um, above the macro row
+VDD drop                    15.7 mV, 2.50% (estimate), worst at            runZ, sign-off
+                            (185.8, 23.3) um, on a profile SRAM
 Limit                       3% per rail (18.9 mV)                          --
 =========================== ============================================== ==============
 
@@ -296,8 +297,8 @@ The specification's limit of 3% per rail covers the whole path from the
 chip's supply to the cells, and the drop in the chip grid up to the block's
 pins adds to the block's own. The chip grid may therefore drop at most 3%
 less the block's own figure on each rail, measured at the pins. On the
-figures of ``runS`` the block leaves the chip grid 0.42% (2.7 mV) on VSS and
-0.32% (2.0 mV) on VDD. The SRAMs sit at the south edge and draw most of their
+figures of ``runZ`` the block leaves the chip grid 0.67% (4.2 mV) on VSS and
+0.50% (3.2 mV) on VDD. The SRAMs sit at the south edge and draw most of their
 current from the south pins. Each profile SRAM has a second VSS strap of its
 own, from the south edge to the macro's top, with its own M7 pin.
 
@@ -332,8 +333,8 @@ Their placement is bound by the following:
 =================
 
 ``make views`` writes the views of a run from its final database. The
-views of the hand-off are those of ``runS`` (release 1.1, f15116c), each
-written by ``runS``'s ``make all`` into ``build/ruse_ish/views/``. The
+views of the hand-off are those of ``runZ`` (release 1.2, 6866f99), each
+written by ``runZ``'s ``make signoff`` into ``build/ruse_ish/views/``. The
 table lists them, with the corners at which they are written.
 
 ================================= ============================================================ ==============
@@ -374,20 +375,20 @@ SPEF against the netlist net by net, the timing models against each other
 corner by corner, and the resolved constraints on the netlist. No view may
 carry the router's stand-in via of section 10.
 
-Every view of ``runS`` passed its check, and each check failed on a damaged
-copy of its view (``make views-check-demo`` on ``runS``). The table gives
-what the checks found on ``runS``.
+Every view of ``runZ`` passed its check, and each check failed on a damaged
+copy of its view (``make views-check-demo`` on ``runZ``). The table gives
+what the checks found on ``runZ``.
 
 ================= ============================================================
-View              Result of its check on runS
+View              Result of its check on runZ
 ================= ============================================================
-GDS               the same as the final GDS that sign-off judged, 156 cells,
+GDS               the same as the final GDS that sign-off judged, 233 cells,
                   no shape on V7, M8, V8, M9, V9 or Pad
 LEF               passes against the technology and the ports
-Netlist           68,091 instances (68,077 standard cells and 14 SRAMs)
-Supply netlist    136,182 supply pins, on VDD and VSS
-SPEF              69,308 nets at each of SS, TT and FF
-Liberty           clock-to-output delay at TT 73% and at FF 57% of that at SS
+Netlist           63,228 instances (63,214 standard cells and 14 SRAMs)
+Supply netlist    126,456 supply pins, on VDD and VSS
+SPEF              64,464 nets at each of SS, TT and FF
+Liberty           clock-to-output delay at TT 70% and at FF 53% of that at SS
 Constraints       functional mode ``core_clk`` 943 ps and ``fab_clk`` 2,500 ps,
                   shift mode 10,000 ps on each clock
 Every view        no mention of ``VIA9Pad_ROUTER``
@@ -433,7 +434,7 @@ its contents change, so a second run leaves make's timestamps alone.
 With VIA9Pad gone, V9 has no via, and the detailed router crashes in track
 assignment on a cut layer without one. For that reason the block's flow
 adds a stand-in default via on V9 (``VIA9Pad_ROUTER``, 40 nm squares on M7,
-V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runS`` has no shape above
+V9 and Pad) in the router's own session. No wire uses it, and the final GDS of ``runZ`` has no shape above
 M7, but the block's database keeps the definition, and the view checks of
 section 9 keep it out of every view. A chip router of the same version will
 need the same step.
@@ -441,41 +442,42 @@ need the same step.
 11. Results of the run of record
 ================================
 
-The table gives the figures of ``runS`` (release 1.1) that bear on
+The table gives the figures of ``runZ`` (release 1.2) that bear on
 integration, against the specification's limits. Figures marked as
 estimates rest on the SRAMs' typical-only timing views or on the SRAM power
 estimates of section 7.1.
 
 ====================================== ======================= ================================================ ===================
-Figure                                 Limit                   runS                                             Source
+Figure                                 Limit                   runZ                                             Source
 ====================================== ======================= ================================================ ===================
-Setup, ``core_clk`` at SS, routed      slack >= 0              +13.75 ps                                        sign-off
-Hold, routed                           slack >= 0              +15.99 ps at SS, +7.85 ps at TT, +2.14 ps at FF  sign-off
-Output hold                            slack >= 0              +21.0 ps at FF                                   sign-off
-Port registers from the mean arrival   47.2 ps                 36.3 ps at SS, 25.2 ps at TT, 24.2 ps at FF,     sign-off, own check
-                                                               none of 1,376 registers over; own check
-                                                               36.3 ps (SS) and 24.2 ps (FF)
-Clock slew at TT                       60 ps                   32.6 ps                                          sign-off
-Signal slew at SS                      320 ps                  none over, worst 269 ps                          sign-off
+Setup, ``core_clk`` at SS, routed      slack >= 0              +2.12 ps                                         sign-off
+Hold, routed                           slack >= 0              +11.02 ps at SS, +5.68 ps at TT, +4.03 ps at FF  sign-off
+Output hold                            slack >= 0              +33.4 ps at FF                                   sign-off
+Port registers from the mean arrival   47.2 ps                 39.4 ps at SS, 35.5 ps at TT, 33.2 ps at FF,     sign-off, own check
+                                                               none of 1,378 registers over; own check
+                                                               39.4 ps (SS) and 33.2 ps (FF)
+Clock slew at TT                       60 ps                   39.9 ps                                          sign-off
+Signal slew at SS                      320 ps                  none over, worst 315.6 ps                        sign-off
 Detailed routing                       no violation            0 at each route of the flow, 0 at sign-off       router, sign-off
-DRC                                    stock block's classes   0 in each of seven draws of 88 windows, 230      sign-off
-                                                               of the 440 windows in all
+DRC                                    stock block's classes   0 in each draw of 88 windows, 334 of the         sign-off
+                                                               440 windows in all
 LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
 M6 tracks under the grid               15%                     8.65%                                            own check
 M7 tracks under the grid               25%                     24.48%                                           own check
-SLVT share of cells                    35%                     2.14% (1,458 of 68,077 cells)                    own check
+SLVT share of cells                    35%                     0.93% (587 of 63,214 cells)                      own check
 Scan shift                             16 of 16 chains         16 of 16 in 1,448 cycles                         own check
 Power and static drop                  3% per rail             section 7.2 (estimates)                          sign-off
 ====================================== ======================= ================================================ ===================
 
-``signoff run --release`` of ``runS`` passes every check (SIGNOFF PASS, 30
-passed) with an empty pending list, and ``runT``, the second clean build
-of the same commit, passes against ``runS``'s record. Hold at FF passes by
-+2.14 ps, on the input path from ``pkt_in_tdata[28]`` to
-``u_packet_fifo.g_input[0].group_data[28]``, the smallest margin of the
-block; the chip's side of that path is the input budget of section 5. The
-DRC deck ran on 230 of the die's 440 windows over seven draws, and the
-other windows were not checked. The run
-record of release 1.1 gives both builds stage by stage; the records of the
-earlier runs give the cause of each earlier miss and its fix.
+``signoff run --release`` of ``runZ`` passes every check (SIGNOFF PASS, 30
+passed) with an empty pending list, and ``runW``, the second clean build of the same commit, passes
+against ``runZ``'s record. Hold at FF passes by +4.03 ps, on the scan
+shift path from ``u_packet_fifo.g_entry[1].word[294]`` to ``word[293]``,
+the smallest hold margin of the block; the worst input-port hold is
++5.68 ps at TT (``pkt_in_tdata[349]``), whose chip side is the input
+budget of section 5. Setup at SS passes by +2.12 ps, since the threshold
+recovery spends setup down to a 2 ps margin to save leakage. The DRC deck ran on 334 of the die's 440 windows over 41 draws, and the other 106 windows, most over the SRAMs and at both ends of the core, were not checked.
+The run record of release 1.2 gives both builds stage by stage; the
+records of the earlier runs give the cause of each earlier miss and its
+fix.

@@ -14,8 +14,9 @@ output stall, and its functional SDC the scan port budgets in real
 numbers (section 10). The flow changes are judged in sections 1 to 9 on
 the saved databases of ``runS``, the release build of release 1.1, and
 on the trial build ``runU``. The pair ``runX`` and ``runY`` and its
-sign-off are in section 11, and the final stage's fix tried on a saved
-database in section 13.
+sign-off are in section 11, the final stage's fix tried on a saved
+database in section 13, and the release pair ``runZ`` and ``runW``, on
+which release 1.2 is signed off, in section 14.
 
 1. Hold cells by path class
 ===========================
@@ -547,38 +548,36 @@ rarely.
 12. Not run, and weaknesses
 ===========================
 
-* Release 1.2 is not signed off: ``runX`` failed sign-off on one port
-  register's clock arrival (section 11). A new pair of the fixed flow,
-  its sign-off, the other build's plain sign-off against the record and
-  the ``--release`` run have not been made. The targets have the pair's
-  sign-off figures, but no signed-off release stands behind them.
-* The fix of the final stage (0e8a202) has run on a saved post-route
-  database only (section 13), not in a clean build.
-* Two mutants survived the sign-off's mutant check on 7641441, which
-  passed (its bars held): ``g_case[11]``'s ``any_ahead`` stuck at 0 in
-  ``queue_push``, and ``g_case[15]``'s ``any_ahead`` inverted in
-  ``ahead_up``. Both sit in the held cases of the look-ahead. The first
-  is read as equivalent (with results ahead no first beat waits, so
-  ``waiting`` is 0 and the wrong push leaves the test below the queue
-  depth), which was reasoned, not proved; the second was not traced. The
-  bench is locked for this release, so no better test was written.
+* Release 1.2 is signed off on ``runZ`` and ``runW`` (section 14);
+  ``runX``'s failed sign-off (section 11) was not run again, and neither
+  ``runY``'s plain sign-off nor a ``--release`` run was made on that pair.
+* Two mutants survived the sign-off's mutant check on 7641441 and on
+  6866f99, which passed (its bars held): ``g_case[11]``'s ``any_ahead``
+  stuck at 0 in ``queue_push``, and ``g_case[15]``'s ``any_ahead``
+  inverted in ``ahead_up``. Both sit in the held cases of the look-ahead.
+  The first is read as equivalent (with results ahead no first beat
+  waits, so ``waiting`` is 0 and the wrong push leaves the test below the
+  queue depth), which was reasoned, not proved; the second was not traced.
+  The bench is locked for this release, so no better test was written.
 * The data slew at SS reached 315.6 ps of 320 (``place13989/A``), against
   269 ps in release 1.1; the recovery's slew guard (240 ps, or no worse
   than before) did not catch that net's rise, which was not traced.
 * The DRC draws did not reach a round that adds fewer than five windows
-  (section 11: 277 of 440 windows with the record run's draw and four
-  rounds, the fourth adding 16); 163 windows, most over the SRAMs or at both ends of the core,
-  were never drawn.
-* The tree stage's recovery takes about 26 min at 7 and 8 threads.
+  (section 14); the windows that no draw reached, most over the SRAMs or
+  at both ends of the core, were never checked.
+* The tree stage's recovery takes about 24 min at 7 and 8 threads.
 * The hold report's table and its summary line disagree by one cell
   between two classes (118 and 1,229 against 119 and 1,228).
 * The incremental route's movement is not bounded; trial B's largest loss
-  was 15.3 ps, and only the rounds catch it (``runX``: 3.68 ps at FF
-  near the margin in round 2, a third round).
+  was 15.3 ps, and only the rounds catch it (``runX`` and ``runZ``:
+  3.68 ps at FF near the margin in round 2, a third round).
 * The RVT FF views of XOR2, XNOR2 and HAxp5 in the kit come from a later
   library version; those cells are kept off the recovery.
 * The mixed-threshold rows passed the DRC deck in every drawn window;
   rows in undrawn windows were not checked.
+* ``make report-hold-cells`` was not run on ``runZ``; its hold cells were
+  counted by name in the final netlist (2,476, as in ``runX``, whose
+  classes section 11 gives).
 
 13. The final stage's fix on ``runY``'s saved database (``runYfx``)
 ====================================================================
@@ -617,3 +616,174 @@ The swap moved hold at SS from +10.17 to +11.02 ps and left every other
 slack, slew and clock figure as in ``runX``. This is one database with
 one stage run again, not a clean build, and no other check ran on it;
 the next pair is built from 0e8a202 or later.
+
+14. The release pair ``runZ`` and ``runW`` (6866f99)
+====================================================
+
+Two clean clones of 6866f99 (flow and design of 0e8a202; the later
+commits add only records), each on an empty build folder, were started
+together at 05:36 on one host (15 cores, 47 GB): ``runZ``, ``make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8 NUM_CORES=8``, and ``runW``, ``make
+all FLOW_THREADS=7 NUM_CORES=7``. ``runZ`` ended at 09:46 (4 h 10 min 10 s,
+22.2 GB peak) and ``runW`` at 09:38, both exit 0. Four DRC draws a round
+ran beside them on ``runYfx``'s GDS before the first route and after the
+post-route stages, at ``nice`` 10 from 09:09 on.
+
+============================================== ======================= =======================
+Figure                                         ``runZ`` (8 threads)    ``runW`` (7 threads)
+============================================== ======================= =======================
+Tree stage (``4_1_cts``)                       29 min 44 s, 2.3 GB     30 min 13 s, 2.3 GB
+Tree stage recovery                            50,780 swaps, 1,421 s   50,780 swaps, 1,446 s
+Global route (``5_1_grt``)                     14 min 44 s, 2.6 GB     15 min 19 s, 2.6 GB
+First route (``5_2_route``)                    1 h 12 min 0 s, 18.3 GB 1 h 19 min 20 s, 17.6 GB
+First route: SS setup, SS / FF hold            -7.58, -14.85 / -12.98  the same
+Post-route rounds (delay cells)                187, 18, 4              187, 18, 4
+Post-route routes                              20.1, 19.6, 18.6 min    22.8, 21.4, 20.8 min
+Router violations at every route               0                       0
+Post-route stage                               1 h 9 min 9 s, 21.7 GB  1 h 15 min 59 s, 21.7 GB
+Final stage (``6_report``)                     14 min 58 s, 5.0 GB     16 min 29 s, 5.0 GB
+Final stage port repair                        1 swap, spread 37.6 ps  the same
+Hold buffers and delay cells                   2,476                   2,476
+============================================== ======================= =======================
+
+One layout. Each of the 26 stage databases of ``runZ`` and ``runW``,
+from synthesis to ``6_final.odb``, written as DEF by OpenROAD's
+``write_def`` and compared byte for byte, was equal; so were the final
+netlists, and the final GDS under KLayout's layout compare. ``runZ``'s
+stage databases also gave ``runX``'s DEF
+through the first route (``5_2_route``), and its final DEF, netlist and
+SPEF (but for the date line) equal ``runYfx``'s, whose GDS equals
+``runZ``'s under KLayout's layout compare. ``runZ``'s final DEF differs
+from ``runX``'s in two lines, the port repair's buffer and the filler
+beside it, both SLVT now:
+
+.. code-block:: text
+
+   - FILLER_288_4271 FILLERxp5_ASAP7_75t_SL + SOURCE DIST + PLACED ( 231714 79920 ) N ;
+   - tree_sink_buffer_7516152 BUFx4_ASAP7_75t_SL + SOURCE TIMING + PLACED ( 231336 79920 ) N ;
+
+The final stage's own lines (``runZ``, the same in ``runW``):
+
+.. code-block:: text
+
+   [INFO FLW-0843] Port register u_packet_fifo.g_input[7].g_last.group_last$_DFF_P_/CLK
+                   45.3 ps after the mean: tree_sink_buffer_7516152 BUFx4_ASAP7_75t_L
+                   to BUFx4_ASAP7_75t_SL, now 35.0 ps.
+   [INFO FLW-0840] Port registers 37.6 ps from the mean clock arrival after 1 clock buffer swaps.
+   [INFO FLW-0876] Final stage met: worst setup 2.12 ps and worst hold 4.03 ps
+                   over SS, TT and FF (one session a corner).
+
+Sign-off of ``runZ`` (``signoff run signoff/ruse_ish.toml -j 8 --record``,
+run by its ``make signoff``): **SIGNOFF PASS**, 28 passed, not applicable
+lock, frozen, antenna, rebuilt, levels and record (it wrote
+``runs/signoff.csv``, committed as 4397dc7).
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+           setup/func/SS 0.002121 ns, u_packet_fifo.read_select[9] to
+             u_output_stage.g_main[7].group_data[47]
+           hold/func/FF 0.004025 ns, u_packet_fifo.g_entry[1].word[294]/QN to word[293]/SI
+   PASS  clocks       16 of 16 items passed
+           port_skew/func/SS/core_clk 0.039351 ns (at most 0.04715); 0 of 1378 over
+           slew/func/TT 39.88 ps (at most 60)
+   PASS  electrical   13 of 13 items passed  (worst slew place13989/A 0.3156 ns at SS)
+   PASS  power        4 of 4 items passed  (83.57 mW, workload, SS)
+   PASS  ir           drop/VDD 2.4981 %, drop/VSS 2.3294 %
+   PASS  mutants      2 of 2 items passed  (28 of 30, control 20 of 20)
+   PASS  drc          3 of 3 items passed  (0 judged, 42,723 stock markers in 88 windows)
+
+Figures of ``runZ``'s sign-off: setup at SS, TT and FF +2.12, +138.8 and
++218.8 ps; hold +11.02, +5.68 and +4.03 ps, the same in both modes; output
+hold +85.5, +53.7 and +33.4 ps; port registers 39.4, 35.5 and 33.2 ps from
+the mean; clock slew at TT 39.9 ps; data slew 315.6 ps of 320 at SS;
+capacitance 13.7 of 23.0 fF at FF; cell area 9,324.9 um2; 63,214 cells
+(57,791 RVT, 4,836 LVT, 587 SLVT); power 83.57 mW (SRAMs 74.83, clock
+2.74, registers 2.83, combinational 3.17; leakage 2.10). Against
+``runX`` only hold at SS (+10.17 to +11.02 ps), port skew and the clock
+power's last digits moved; the leakage by class and threshold of section
+11 holds within 0.1 uW (one BUFx4 from LVT to SLVT).
+
+The own checks in ``runZ``'s ``make signoff`` passed: layout checks
+(track share M6 8.65%, M7 24.48%; SLVT share 0.93%; GDS layers; port
+skew 39.4 ps at SS and 33.2 ps at FF), scan shift through 16 chains in
+1,448 cycles, the four-state and reset tree checks; each demonstration
+failed as it must. ``make views-check`` (6 min 10 s) and ``make
+views-check-demo`` on ``runZ``'s views passed: 63,228 instances, 126,456
+supply pins, 64,464 SPEF nets a corner, Liberty clock-to-output at TT
+70% and at FF 53% of SS's; the nine damaged views failed as they must.
+``make picture`` drew ``runs/layout_routed.png`` from ``runZ``'s final
+database.
+
+Second build. ``runW``'s clone was fast-forwarded to 4397dc7 and ``make
+signoff FLOW_THREADS=7 NUM_CORES=7`` run in it, against ``runZ``'s record:
+**SIGNOFF PASS**, 29 passed, the record compared
+and passed (21 of 21 figures; setup +2.12 ps, hold +4.03 ps, port skew
+39.35 ps, power 83.57 mW and cell area 9,324.9 um2, as in ``runZ``), lock
+not applicable, since that clone has no locked limits beside it. Its own
+checks passed as ``runZ``'s did, scan shift through 16 chains in 1,448
+cycles among them.
+
+Release. From the working checkout at 4397dc7, with ``build`` linked to
+``runZ``'s build folder and the locked limits beside it, ``signoff run
+signoff/ruse_ish.toml --release -j 8 --out build/signoff/release``:
+**SIGNOFF PASS**, 30 passed, not applicable
+frozen, antenna, rebuilt and levels, in 22 min 19 s beside ``runW``'s
+sign-off; its own DRC draw, the default one, passed as in ``runZ``'s run.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  clocks       16 of 16 items passed, 1303 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ruse_ish: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock's items: 0 of 3 locked files missing or changed, 0 pending rows
+not on the locked list (``signoff/pending`` is empty), 0 locked limits
+files left out.
+
+DRC draws, each ``signoff run signoff/ruse_ish.toml --only drc --seed N
+-j 2 --out build/signoff/drc_seedN``, rounds 5 on in ``runY``'s clone on
+``runYfx``'s final GDS, which equals ``runZ``'s (above); rounds 1 to 4
+ran on ``runX``'s GDS (section 11), which differs from it only in the two
+cells above, inside a window that the later rounds drew at least three
+times. Every
+draw passed drc with 0 judged markers. Counted as in section 11:
+
+======== ================ ========== ============== ============ ===================
+Round    Seeds            GDS        Windows drawn  New windows  Distinct, of 440
+======== ================ ========== ============== ============ ===================
+record   default          ``runX``   88             88           88
+1        2, 3, 4, 5       ``runX``   191            118          206
+2        6, 7, 8, 9       ``runX``   196            36           242
+3        10, 11, 12, 13   ``runX``   203            19           261
+4        14, 15, 16, 17   ``runX``   202            16           277
+5        18, 19, 20, 21   ``runYfx`` 208            10           287
+6        22, 23, 24, 25   ``runYfx`` 203            15           302
+7        26, 27, 28, 29   ``runYfx`` 199            6            308
+8        30, 31, 32, 33   ``runYfx`` 204            10           318
+9        34, 35, 36, 37   ``runYfx`` 199            10           328
+10       38, 39, 40, 41   ``runYfx`` 202            6            334
+======== ================ ========== ============== ============ ===================
+
+Round 10 added 6 windows, so the stop rule (a round of four that
+adds fewer than five) was not reached; no further round was run before this record was landed. The 106 windows that no draw
+reached lie over the SRAMs or between them in their band along the south edge (53), in that band beyond the SRAMs at its west and east ends (17), at the core's west and east ends above the band (35, the five outer columns each side), and in the middle of the core (1). The draw favours windows dense in cells; over the
+SRAMs and at both ends few come up.
+
+Windows drawn (``.``) and never drawn (``X``), by grid cell, north at the
+top; the SRAMs stand in rows 0 to 4, from x 32.6 to 362 um:
+
+.. code-block:: text
+
+   row 10 y  93.0 .....X..............................X..X
+   row  9 y  83.7 .XX.X................................X.X
+   row  8 y  74.4 XXXXX...............................XXXX
+   row  7 y  65.1 .X..X...............................XXXX
+   row  6 y  55.8 XXX................................XX..X
+   row  5 y  46.5 X.X.X..............................X.XXX
+   row  4 y  37.2 XX.....XX..........................XXXXX
+   row  3 y  27.9 .X..X..X.X..XXX..X....X.......X.XXXX...X
+   row  2 y  18.6 ..XXXX.X.....XX..X.......XXX..XXX..XX.XX
+   row  1 y   9.3 XXX.X...X...XXX..X...X...X.X...XX..X.XX.
+   row  0 y   0.0 .XX......X..X........X...X.X..XXX...X...

@@ -53,6 +53,8 @@ incC          post-route on runS     +12.0    --       +2.6  --       0      -- 
 runX          final, full sign-off   +2.1     0        +4.0  0        36,577 9,325           2,476     63,214 release 1.2 try, 7641441, 8 thr; 3 rounds; FAIL: port skew 47.6 ps at SS
 runY          final                  +2.1     0        +4.0  0        36,577 --              2,476     63,214 release 1.2 try, 7641441, 7 thr; same layout as runX; no sign-off
 runYfx        final stage on runY    +2.1     0        +4.0  --       --     --              2,476     63,214 0e8a202's final stage on runY's post-route db; clocks, slack, electrical PASS
+runZ          final, full sign-off   +2.1     0        +4.0  0        36,577 9,325           2,476     63,214 release 1.2, 6866f99, 8 thr; 3 rounds; --record PASS; --release PASS
+runW          final, full sign-off   +2.1     0        +4.0  0        36,577 9,325           2,476     63,214 release 1.2, 6866f99, 7 thr; same layout as runZ; PASS on runZ's record
 ============= ====================== ======== ======== ===== ======== ====== =============== ========= ====== =========================================
 
 Hold buffers count the hold buffers and delay cells of the run's last
@@ -85,4 +87,8 @@ short path's branch, per-corner timing on the committed SDC, and the
 incremental route's stop traced); the record of release 1.1 also holds
 the later attempts ``runQ`` and ``runR`` (b931fda), the final stage's fix
 tried as ``runQfx``, and ``runS`` and ``runT`` (f15116c), the two clean
-builds on which release 1.1 is signed off.
+builds on which release 1.1 is signed off; and the record of release 1.2 (hold
+cells by class, the incremental route, threshold recovery toward RVT, the
+pair ``runX`` and ``runY`` that failed on one port register, the fix tried
+as ``runYfx``, and ``runZ`` and ``runW`` (6866f99), the two clean builds on
+which release 1.2 is signed off).

@@ -15,126 +15,126 @@ the size estimate of about 50,000 cells (implementation plan, section 7).
 
 ![Routed design](runs/layout_routed.png)
 
-The picture (`make picture`) shows the final database of run `runS`, the
-release build: the 14 SRAMs on the south edge (dark), the M7 straps, and
+The picture (`make picture`) shows the final database of run `runZ`, the
+release build of release 1.2: the 14 SRAMs on the south edge (dark), the M7 straps, and
 the flip-flops coloured by unit (output stage and packet FIFO in blue,
 header FIFO orange, admission green, lookup yellow, crossbar red; other
 logic grey).
 
 Sign-off is the installed `signoff` command, which this project needs and
-does not modify. Only SIGNOFF PASS is signed off. **Release 1.1 is signed
-off** (section Release 1.1): two clean clones of f15116c were built side
-by side, `runS` at 8 threads and `runT` at 7, and both passed.
-`signoff run signoff/ruse_ish.toml --record` on `runS` wrote
-runs/signoff.csv (commit 22908b5), plain `signoff run` on `runT` passed
-against that record, and `signoff run signoff/ruse_ish.toml --release`
-on `runS`, from the working checkout at 22908b5 with the locked limits
-beside it, ended SIGNOFF PASS with 30 checks passed, the lock
-and record checks among them (record `runs/release_1_1.rst`, section 10).
-Two earlier pairs did not make the release: `runL` (bf784dc) stopped in
-its post-route stage after four rounds, and `runQ` (b931fda) in its final
-stage on a two-corner reading of hold, fixed in f15116c (same record,
-sections 1 to 8).
+does not modify. Only SIGNOFF PASS is signed off. **Release 1.2 is signed
+off** (section Release 1.2): two clean clones of 6866f99 (flow and design
+of 0e8a202) were built side by side, `runZ` at 8 threads and `runW` at 7,
+and gave one layout. `make signoff SIGNOFF_ARGS=--record` in `runZ`'s
+clone ended SIGNOFF PASS and wrote runs/signoff.csv (commit 4397dc7),
+plain `make signoff` in `runW`'s clone at 4397dc7 passed against that
+record, and `signoff run signoff/ruse_ish.toml --release` on `runZ`, from
+the working checkout at 4397dc7 with the locked limits beside it, ended
+SIGNOFF PASS with 30 checks passed (record `runs/release_1_2.rst`, section 14). Release 1.1
+(f15116c, section Release 1.1) stays buildable from its commit.
 
 ## Targets and results
 
-The table gives each target against run `runS`, the release build of
-release 1.1: `make all FLOW_THREADS=8 NUM_CORES=8` in a clean clone of
-f15116c on an empty `build/` (resumed once from its saved first route,
-record section 10), then `signoff run signoff/ruse_ish.toml --record -j 8`
-(which wrote runs/signoff.csv) and `signoff run signoff/ruse_ish.toml
---release -j 8` from the working checkout with `build/` linked to it. Both
-sign-off runs gave the same figures, and `runT`, the second build, gave
-the same layout. The run record is `runs/release_1_1.rst`. Paths that
-touch an SRAM rest on the SRAMs' typical-only timing views and are
-estimates.
+The table gives each target against run `runZ`, the release build of
+release 1.2: `make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8
+NUM_CORES=8` in a clean clone of 6866f99 on an empty `build/`, which built
+the design from synthesis to GDS and views, ran `signoff run
+signoff/ruse_ish.toml -j 8 --record` (which wrote runs/signoff.csv) and
+every own check. `runW`, the second build, gave the same layout. The run
+record is `runs/release_1_2.rst`, section 14. Paths that touch an SRAM
+rest on the SRAMs' typical-only timing views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runS, f15116c, sign-off |
-| Header width and SRAMs | 96 to 160 columns | 96 columns (`HEADER_COLUMNS` = 96), 12 field-map and 2 profile SRAMs in the routed netlist | runS, f15116c |
-| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +13.75 ps, passes (+177.3 ps at TT, +235.0 ps at FF) | runS, f15116c, sign-off |
-| Hold, routed | >= 0 at SS, TT and FF | +15.99 ps at SS, +7.85 ps at TT, +2.14 ps at FF, both modes, passes | runS, f15116c, sign-off |
-| Output hold | >= 0 | +59.9 ps at SS, +35.9 ps at TT, +21.0 ps at FF, passes | runS, f15116c, sign-off |
-| Port registers from the mean arrival | 5% of the period (47.15 ps) | 36.3 ps at SS, 25.2 ps at TT, 24.2 ps at FF, passes | runS, f15116c, sign-off |
-| Clock slew at TT | <= 60 ps | 32.6 ps, passes | runS, f15116c, sign-off |
-| Slew, capacitance, fanout | 320 ps slew | 269 ps worst at SS, capacitance 13.6 of 23.0 fF at FF, passes | runS, f15116c, sign-off |
-| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.68% (16.9 mV), VSS 2.58% (16.2 mV), estimates, passes | runS, f15116c, sign-off |
-| Power, workload | -- | 84.89 mW (estimate): SRAMs 74.83, logic 10.06 (clock 2.71, registers 3.26, combinational 4.09); leakage 2.79 of the total | runS, f15116c, sign-off |
-| Detailed routing | no violation | 0 after the first route, 0 after the one post-route route, 0 at sign-off | runS, f15116c, flow and sign-off |
-| DRC | no class beyond a stock block's | 0 judged markers in each of seven draws of 88 windows (230 of 440 windows in all), passes | runS, f15116c, sign-off and `--seed` draws |
-| LVS | clean | no short, no open, no shape missing from the GDS: passes | runS, f15116c, sign-off |
-| Latency, result and first beat to first output beat | <= 9 cycles | 9, also in bursts from an idle block | runS, f15116c, sign-off (bench) |
-| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runS, f15116c, sign-off (bench) |
-| Cells | about 50,000 | 68,077 standard cells, 7,945 of them hold buffers and delay cells | runS, f15116c |
-| Starting utilization | 46% | 46.1% of the frozen core (17,736 of 38,466 um2) | runS, f15116c, floorplan |
-| SLVT share of cells | <= 35% | 2.14%, 1,458 of 68,077 (`make check-slvt`) | runS, f15116c |
-| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runS, f15116c |
-| M6 tracks lost to the grid | <= 15% | 8.65% | runS, f15116c |
-| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runS, f15116c |
-| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runS and runT, f15116c |
-| Coverage, lines and branches | >= 90% | 100% of lines (453 of 453), 99.0% of branches (202 of 204) | runS, f15116c, sign-off |
-| Mutants caught | >= 26 of 30, >= 14 of 20 | 30 of 30, 20 of 20 | runS, f15116c, sign-off |
+| Die area | <= 40,383 um2 | 40,382.7 um2 (394.632 x 102.330 um) | runZ, 6866f99, sign-off |
+| Header width and SRAMs | 96 to 160 columns | 96 columns (`HEADER_COLUMNS` = 96), 12 field-map and 2 profile SRAMs in the routed netlist | runZ, 6866f99 |
+| Core clock, setup at SS, routed | 943 ps, WNS >= 0 | +2.12 ps, passes (+138.8 ps at TT, +218.8 ps at FF) | runZ, 6866f99, sign-off |
+| Hold, routed | >= 0 at SS, TT and FF | +11.02 ps at SS, +5.68 ps at TT, +4.03 ps at FF, both modes, passes | runZ, 6866f99, sign-off |
+| Output hold | >= 0 | +85.5 ps at SS, +53.7 ps at TT, +33.4 ps at FF, passes | runZ, 6866f99, sign-off |
+| Port registers from the mean arrival | 5% of the period (47.15 ps) | 39.4 ps at SS, 35.5 ps at TT, 33.2 ps at FF, passes | runZ, 6866f99, sign-off |
+| Clock slew at TT | <= 60 ps | 39.9 ps, passes | runZ, 6866f99, sign-off |
+| Slew, capacitance, fanout | 320 ps slew | 315.6 ps worst at SS, capacitance 13.7 of 23.0 fF at FF, passes | runZ, 6866f99, sign-off |
+| Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.50% (15.7 mV), VSS 2.33% (14.7 mV), estimates, passes | runZ, 6866f99, sign-off |
+| Power, workload | -- | 83.57 mW (estimate): SRAMs 74.83, logic 8.74 (clock 2.74, registers 2.83, combinational 3.17); leakage 2.10 of the total | runZ, 6866f99, sign-off |
+| Detailed routing | no violation | 0 after the first route, 0 after each of the three post-route routes, 0 at sign-off | runZ, 6866f99, flow and sign-off |
+| DRC | no class beyond a stock block's | 0 judged markers in each of 41 draws of 88 windows (334 of 440 windows in all), passes | runZ, 6866f99, sign-off and `--seed` draws |
+| LVS | clean | no short, no open, no shape missing from the GDS: passes | runZ, 6866f99, sign-off |
+| Latency, result and first beat to first output beat | <= 9 cycles | 9, also in bursts from an idle block | runZ, 6866f99, sign-off (bench) |
+| Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runZ, 6866f99, sign-off (bench) |
+| Cells | about 50,000 | 63,214 standard cells, 2,476 of them hold buffers and delay cells | runZ, 6866f99 |
+| Starting utilization | 46% | 46.2% of the frozen core (17,767 of 38,466 um2, SRAMs and cells after synthesis) | runZ, 6866f99, floorplan |
+| SLVT share of cells | <= 35% | 0.93%, 587 of 63,214 (`make check-slvt`; 57,791 RVT) | runZ, 6866f99 |
+| M7 tracks lost to the grid | <= 25% | 24.48% (`make report-track-share`) | runZ, 6866f99 |
+| M6 tracks lost to the grid | <= 15% | 8.65% | runZ, 6866f99 |
+| Shapes on M8, M9, V7, V8, V9, Pad | none | none, highest layer M7 (`make report-gds-layers`) | runZ, 6866f99 |
+| Scan shift through every chain | 16 of 16 chains | 16 of 16 in 1,448 cycles (`make scan-shift`) | runZ and runW, 6866f99 |
+| Coverage, lines and branches | >= 90% | 100% of lines (453 of 453), 99.0% of branches (202 of 204) | runZ, 6866f99, sign-off |
+| Mutants caught | >= 85% of all, >= 70% of control | 28 of 30 (93.3%), 20 of 20 | runZ, 6866f99, sign-off |
 
 ## Status
 
 Closed: the specification, the reference model, the RTL at 96 columns, the
 self-checking bench (12 runs), coverage and mutants, the four-state and
 reset tree checks, the seven-layer platform, the frozen floorplan and grid,
-scan chains ordered by clock branch, and, on `runS`'s routed design
-(release 1.1, f15116c), detailed routing, DRC, LVS, setup and hold at
-every corner in both modes, output hold, port skew, clock and data slew,
-IR drop, and the hand-off views with a check for each. Release 1.1 is
-signed off on two clean builds of f15116c, `runS` and `runT`. The
-pending list (`signoff/pending`) is empty. Main has since moved on
-toward release 1.2 (section Release 1.2): its pair was built and closed,
-but failed sign-off on one port register's clock arrival, and the fix is
-not yet built clean. The known weaknesses below are those of release
-1.1; the release 1.2 section and its record say which of them its flow
-addresses and what it leaves.
+scan chains ordered by clock branch, and, on `runZ`'s routed design
+(release 1.2, built from 6866f99, flow and design of 0e8a202), detailed routing, DRC, LVS, setup and
+hold at every corner in both modes, output hold, port skew, clock and data
+slew, IR drop, and the hand-off views with a check for each. Release 1.2
+is signed off on two clean builds, `runZ` and `runW`; release 1.1 stays
+buildable from f15116c. The pending list (`signoff/pending`) is empty.
 
-Known weaknesses of the post-route stage, listed and not yet fixed:
+Known weaknesses of release 1.2, listed and not fixed (record
+`runs/release_1_2.rst`, sections 12 and 14):
 
-* A delay cell at an input-port flip-flop sharpens the slew at its D pin
-  and so raises its hold time, which the repair's own timing does not
-  see, since it has no parasitics for the new nets: round 1 leaves such
-  endpoints short (`runO` and `runR`: -1.64 ps at FF on 6 endpoints after
-  round 1; record `runs/route_run9.rst`, section 3).
-* The hold movement is not shown to be bounded: in `runO`'s second round
-  an untouched endpoint near the margin moved 11.32 ps at FF against the
-  11.5 ps allowed.
-* The margins cost hold cells: 8,021 hold buffers and delay cells in
-  `runO` and 7,945 in `runQ`, `runS` and `runT`, against `runK`'s 3,863;
-  cell area rose from 9,332.3 to 9,569.7 um2 (2.5%).
-* The repair at global routing does not give one result a thread count
-  on this host: at 7 and at 8 threads clones have taken either of two
-  paths (168 or 169 slew buffers), and the first route and the
-  post-route stage follow from that. The cause was not looked into.
-* The final stage's in-session threshold swaps see both corners in one
-  session, whose hold reading at FF differs from sign-off's (+3.91 against
-  +2.14 ps on `runS`), so a hold swap there can be mis-aimed; its verdict
-  is timed one session a corner and catches that, but does not correct
-  the aim.
-* The route of only the changed nets is not in the flow; each round
-  routes the whole block again from its guides (about 55 min).
+* Two mutants of the admission's held look-ahead cases survive the
+  sign-off's mutant check, which passes (28 of 30 caught, at least 85%
+  asked): `g_case[11]`'s `any_ahead` stuck at 0 in `queue_push`, read as
+  equivalent by reasoning, not proof, and `g_case[15]`'s `any_ahead`
+  inverted in `ahead_up`, not traced. The bench is locked, so no test was
+  added.
+* The data slew at SS is 315.6 ps of the 320 ps limit
+  (`place13989/A`), against 269 ps in release 1.1; the threshold
+  recovery's slew guard did not stop that net's rise, which was not traced.
+* DRC ran on 334 of the die's 440 windows over 41 draws;
+  the other 106, most over the SRAMs and at both ends of the core,
+  were not checked.
+* The incremental route's movement of untouched endpoints is not bounded
+  (trial B lost 15.3 ps of hold at FF on an input bus net): the rounds
+  catch it, at the cost of a round (`runZ`: three rounds).
+* The early hold margin is one figure for every corner and class
+  (`HOLD_SLACK_MARGIN`, 5 ps); per-corner and per-class margins were
+  measured but not implemented.
+* A delay cell for an input-port hold placed at the driver read 3 ps worse
+  than without it in a probe, which was not understood; the flow still
+  places it at the flip-flop.
+* Eight stops of the flow (FLW-0969, 0947, 0982, 0925, 0926, 0970, 0948
+  and 0871) need a real route and have not been seen to fire.
+* The tree stage's threshold recovery takes about 24 min (1,421 s in `runZ`) at 7 and 8
+  threads; the hold report's table and summary disagree by one cell between
+  two classes; the RVT FF views of XOR2, XNOR2 and HAxp5 in the kit come
+  from a later library version, so those cells stay off the recovery.
 
-Margins of `runS` to know: hold at FF passes by +2.14 ps, on the input
-path `pkt_in_tdata[28]` to `u_packet_fifo.g_input[0].group_data[28]`
-(the same path is the worst hold at SS and TT), and setup at SS by
-+13.75 ps, on `u_header_fifo.read_pointer[0]` to
-`u_output_stage.g_main[0].group_data[12]`. The DRC deck ran on 230 of
-the die's 440 windows over seven draws; the other 210 were not checked.
+Margins of `runZ` to know: hold at FF passes by +4.03 ps, on the scan
+shift path `u_packet_fifo.g_entry[1].word[294]` to `word[293]` (SI), the
+same in both modes, and setup at SS by +2.12 ps, on
+`u_packet_fifo.read_select[9]` to `u_output_stage.g_main[7].group_data[47]`;
+the threshold recovery spends setup down to its 2 ps margin. The worst
+data slew is 315.6 ps of 320 at SS.
 
-What the flow does after placement (records `runs/route_run8.rst` and
-`runs/release_1_1.rst`):
+What the flow does after placement (records `runs/route_run8.rst`,
+`runs/release_1_1.rst` and `runs/release_1_2.rst`):
 
 * The tree stage meets clock slew before the port registers are balanced
   and hold is repaired: every register over 35 ps (slow corner, placement
   estimate) gets a leaf buffer, in clusters of at most 12 within 30 um, in
   passes until none is over; clusters with port registers are fed beside
   their leaf's driver (`flow/cts_finish.tcl`, `flow/route_clock_slew.tcl`).
-  In `runK`, `runL`, `runS` and `runT` that was 103 buffers, and the port registers lay
-  from -26.9 to +33.6 ps of the mean after balancing.
+  Cells off the clock network then move one threshold slower (LVT to RVT)
+  where setup at SS keeps 50 ps on the placement estimate
+  (`flow/vt_recovery.tcl`), ahead of the hold repair, so that the repair
+  counts the slower cells. RVT is barred from synthesis and the stock
+  repairs; only the recovery swaps to it. Mirroring runs only on a
+  database just loaded, which gave one result at 7 and 8 threads.
 * The first route and every later route stop the flow on any router
   violation (`flow/route_detail_check.tcl`, `flow/route_eco.tcl`). The
   tree's non-default rules take the layer spacing on M1 to M3, where clock
@@ -146,41 +146,21 @@ What the flow does after placement (records `runs/route_run8.rst` and
   committed SDC read after the SPEF, as sign-off reads it. A clock buffer
   goes in only where a clock pin is over 50 ps. Each round swaps
   thresholds for setup and puts delay cells in front of endpoints, to the
-  2 ps exit margins plus the movement that one route from the guides
-  gives an untouched endpoint near the margin (starting at 5.6 ps of setup
-  and 11.5 ps of hold, raised to the largest loss measured between the
-  stage's own routes). Where an endpoint has no setup room, its delay cell
-  goes on the short path's own branch. The whole block is then routed
-  again from its guides, and the stage stops when every endpoint is at or
-  over 2 ps at the three corners, or with an error after four rounds.
-* Trials of this stage (record `runs/route_run9.rst`): two clean builds
-  of bf784dc to the first route, at 12 and 8 threads, gave equal first
-  routes, close to `runK`'s and unlike `runL`'s. On them, `runO` (12 threads)
-  closed the stage in two rounds (4,295 and 354 delay cells) with 0 router
-  violations at every route: setup at SS +14.13 ps, hold at SS, TT and FF
-  +15.15, +14.62 and +6.99 ps on the flow's own timing. Its first round
-  left 6 input-port endpoints at FF under the margin, whose delay cell at
-  the flip-flop sharpened the D pin's slew and raised its hold time, which
-  the repair's own timing did not see. The 8-thread trial `runP` gave the
-  same first round figure for figure. `signoff run` on `runO` read the
-  same slacks as the flow's timing, so the former 0.9 ps gap on input-port
-  hold is closed, and passed 28 checks, but failed the check `record` on
-  cell area: 9,574.8 um2 against `runK`'s recorded 9,332.3 (2.6% more,
-  from 8,021 hold cells against 3,863). A second run with `--record`, which writes the
-  figures rather than comparing them, ended SIGNOFF PASS with 28 checks. `runP` was
-  stopped in its second round's route when its session ended, with no
-  verdict; the release pair replaces it. A
-  route of the changed nets alone stops on untouched SE pins, because the
-  first route splits wires at router worker edges inside the SE pin's M2
-  bar; joining those splits let it end clean in a probe, but it took
-  28 min with nothing to route, and it is not in the flow.
-* The final stage swaps thresholds for what is left (`flow/final_eco.tcl`)
-  and stops if setup or hold is under 1 ps at SS, TT or FF, timed one
-  session a corner on the committed SDC read after the SPEF, as the
-  post-route stage and sign-off time it (since f15116c; until then it
-  timed both corners in one session on the tree stage's reference
-  registers, which read hold at FF 3.1 ps worse than that on `runQ`). In
-  `runK`, `runS` and `runT` it kept no swap.
+  2 ps exit margins plus 2 ps of hold (5.6 ps of setup) for the movement
+  of untouched endpoints. It then joins the first route's wires that are
+  split at router-worker edges inside a pin, and routes only the nets that
+  it changed; markers that stand are routed again once, and then the
+  whole block from its guides, with an allowance of its own (11.5 ps of
+  hold). The stage ends when every endpoint is at or over 2 ps at the
+  three corners, or with an error after four rounds.
+* The final stage (`flow/final_eco.tcl`) swaps thresholds for what is
+  left, then moves cells toward RVT by setup slack with a 2 ps margin, each
+  reading one session a corner on the committed SDC after the SPEF, as
+  sign-off times it. A port register more than 40 ps after the mean clock
+  arrival gets its clock buffer on SLVT, and the stage stops if the spread
+  is still over 44 ps. The fill is then placed again, since the filler
+  matches each cell's threshold implant, and the stage stops if setup
+  or hold is under 1 ps at SS, TT or FF.
 
 The supply stacks' V1 pairs carry M2 end-caps of 8 nm, so that scan
 flip-flops may stand under them (record of `runG`, sections 1 and 2).
@@ -193,62 +173,86 @@ obstructions over the die), Liberty and SPEF at SS, TT and FF (each Liberty
 in a session with its corner alone), the netlist with and without supply
 connections, and the SDC of each mode. `make views-check` checks each view
 and `make views-check-demo` shows each check failing on a damaged copy. The
-views of record are `runS`'s, written by its `make all`; every view check
-passed on them (SPEF 69,308 nets) and every check failed on its damaged
-copy. `runT`'s views are the same layout (record `runs/release_1_1.rst`,
-section 10). The integration notes (doc/integration.rst) give the outline, pins,
+views of record are `runZ`'s (release 1.2), written by its `make signoff`,
+which makes them first; every view check passed on them (63,228 instances,
+SPEF 64,464 nets) and every check failed on its damaged copy. `runW`'s
+views are the same layout (record `runs/release_1_2.rst`, section 14). The integration notes (doc/integration.rst) give the outline, pins,
 supplies, clocks, budgets, scan chains and views for the chip.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 recovers area and leakage, and carries two mends found after
-release 1.1: the admission now counts an edge's output hold in the ready
-registers' look-ahead (a packet admitted right after a held output beat
-could leave 10 cycles after admission), and the functional SDC computes
-the scan port budgets in real numbers (471.5 and 472.5 ps, as the
-integration notes state; they were 471 and 472). Against f15116c its flow
-adds RVT as a library barred from synthesis and the stock repairs, a
-threshold recovery toward RVT in the tree stage (ahead of hold repair)
-and in the final stage (judged one session a corner, then the fill placed
-again), a post-route route of the changed nets alone with hold repaired
-to 2 + 2 ps, mirroring only on a database just loaded, a report of hold
-cells by class (`make report-hold-cells`) and the stops' demonstrations
-(`make flow-stops-demo`).
+Release 1.2 is **signed off**. It recovers area and leakage, and carries
+two mends found after release 1.1: the admission counts an edge's output
+hold in the ready registers' look-ahead (a packet admitted right after a
+held output beat could leave 10 cycles after admission), and the
+functional SDC computes the scan port budgets in real numbers (471.5 and
+472.5 ps, as the integration notes state; they were 471 and 472). Against
+f15116c its flow adds RVT as a library barred from synthesis and the stock
+repairs, a threshold recovery toward RVT in the tree stage (ahead of hold
+repair) and in the final stage (judged one session a corner, then the fill
+placed again), a post-route route of the changed nets alone with hold
+repaired to 2 + 2 ps, mirroring only on a database just loaded, a clock
+buffer on SLVT for a port register over 40 ps from the mean in the final
+stage, a report of hold cells by class (`make report-hold-cells`) and the
+stops' demonstrations (`make flow-stops-demo`). Its flow and design are
+those of 0e8a202; the pair was built from 6866f99, which adds only
+records, and the release run was made at 4397dc7, which adds the record
+(runs/signoff.csv).
 
-**Not signed off yet.** Two clean clones of 7641441 were built side by
-side, `runX` (`make signoff SIGNOFF_ARGS=--record`, 8 threads) and `runY`
-(`make all`, 7 threads). Both closed every route with 0 router
-violations and gave one layout (equal DEF at every stage, equal final
-netlist and GDS). `runX`'s sign-off ended SIGNOFF FAIL, 27 checks passed and one failed
-(`clocks`, 1 of its 16 items): one port register, `u_packet_fifo.g_input[7].g_last.group_last`,
-is clocked 47.6 ps after the mean at SS against the 47.15 ps limit (a
-leaf buffer in a branch that the tree stage had delayed). The final
-stage now swaps such a register's clock buffer to SLVT and stops if the
-spread stays over 44 ps in its own reading (0e8a202). Tried on `runY`'s
-saved post-route database, that stage made the one swap, and sign-off's
-clocks, slack and electrical checks then passed on it (port registers
-39.4 ps at SS; record `runs/release_1_2.rst`, sections 11 and 13). A new pair of the fixed flow, its
-sign-off and the `--release` run are the next step. Release 1.1 remains
-the signed-off release.
+Two clean clones of 6866f99, each on an empty build folder, were started
+together at 05:36 on one host (15 cores, 47 GB): `runZ` at 8 threads
+(`make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8 NUM_CORES=8`, build,
+sign-off and own checks in one command) and `runW` at 7 (`make all
+FLOW_THREADS=7 NUM_CORES=7`). `runZ` ended at 09:46 (4 h 10 min) and
+`runW` at 09:38, both exit 0.
 
-Figures of `runX` (sign-off, 7641441) beside release 1.1's `runS`
-(f15116c), against the targets of release 1.2:
+* **Verdict.** `signoff run signoff/ruse_ish.toml --release -j 8 --out
+  build/signoff/release`, from the working checkout at 4397dc7 with
+  `build/` linked to `runZ`'s build folder and the locked limits beside
+  it: **SIGNOFF PASS, 30 checks passed**, lock and record among them (lock 3 of 3 items, record 21 of 21); frozen, antenna, rebuilt and levels had nothing to judge (the configuration freezes nothing, ASAP7 has no antenna rules here, no rebuilt view is listed, and no macro is a hardened block). It took 22 min 19 s beside `runW`'s sign-off.
+* **Record.** `runZ`'s `make signoff SIGNOFF_ARGS=--record`: SIGNOFF PASS,
+  28 passed, record not applicable (it wrote runs/signoff.csv), and every
+  own check passed.
+* **Second build.** `make signoff FLOW_THREADS=7 NUM_CORES=7` in `runW`'s
+  clone, fast-forwarded to 4397dc7: SIGNOFF PASS, 29 passed, record compared and passed (21 of 21 figures); lock not applicable, since that clone has no locked limits beside it (the release run compared them). Its own checks passed, scan shift through 16 of 16 chains among them.
+* **Both builds** give one layout: equal DEF at every stage, equal final
+  netlist, and the final GDS equal under KLayout's layout compare. They
+  also equal `runX`'s DEF through the first route, and `runYfx`'s
+  final database (record section 14).
+* **Post-route stage:** 3 rounds in each build (187, 18 and 4 delay
+  cells), 0 router violations at the first route and at each round's
+  route; at 8 threads 1 h 9 min 9 s and 21.7 GB (routes of 20.1, 19.6 and
+  18.6 min), at 7 threads 1 h 15 min 59 s.
+* **Final stage:** one port register's clock buffer went to SLVT
+  (`tree_sink_buffer_7516152`, from +45.3 to +35.0 ps), spread 37.6 ps in
+  the stage's reading; sign-off read 39.4 ps at SS.
+* **Own checks** on `runZ`, in its `make signoff`: layout checks (track
+  share, SLVT share, GDS layers, port skew) with their damaged inputs,
+  scan shift through 16 of 16 chains (also on `runW`), four-state and
+  reset tree checks with their planted faults; and `make views-check` and
+  `make views-check-demo` on `runZ`'s views: all passed.
+* **DRC draws:** sign-off's default draw and `--only drc --seed N` draws with seeds 2 to 41, four a round, 88 windows each: 334 of the 440 windows in all, none with a judged marker (every marker in rules that stock blocks break). Rounds 1 to 4 ran on `runX`'s GDS, which differs from the release layout in two cells, the later rounds on `runYfx`'s, equal to `runZ`'s; the last round added 6, so the stop rule (a round adding fewer than five) was not reached. The 106 windows never drawn lie mostly over the SRAMs (53) and at both ends of the core (52).
 
-| Figure | Target | Release 1.1 (`runS`) | `runX`, 7641441 |
+Release 1.2's figures, from `runZ`'s sign-off (6866f99), beside release
+1.1's `runS` (f15116c), against the targets of release 1.2:
+
+| Figure | Target | Release 1.1 (`runS`) | Release 1.2 (`runZ`) |
 |---|---|---|---|
 | Hold buffers and delay cells | at most 3,970 | 7,945 | 2,476 (tree 2,014, global route 253, post-route 209), met |
 | Cell area | at most 9,350 um2 | 9,569.7 um2 | 9,324.9 um2, met |
 | Leakage, workload at SS | at most 2.29 mW, standard cells at most half of 1.1's | 2.79 mW (SRAMs 1.80, cells 0.99) | 2.10 mW (SRAMs 1.80, cells 0.30), met |
 | Total power, workload at SS | below 84.89 mW | 84.89 mW | 83.57 mW, met |
-| SLVT share | at most 35% | 2.14% | 0.93% (586 of 63,214; 57,791 RVT) |
-| Setup / hold, SS, TT and FF, both modes | at least +1 ps on each of two clean builds | +13.75 / +2.14 ps | +2.12 / +4.03 ps on both builds (equal layouts), met |
-| Port registers from the mean at SS | <= 47.15 ps | 36.3 ps | 47.6 ps, **fails**; 39.4 ps after the fix of 0e8a202 on `runYfx` (one stage run again, not a clean build) |
-| Post-route stage wall time, 8 threads | reported | 1 h 14 min | 1 h 24 min 35 s, 3 rounds (route 25.9, 24.9 and 21.6 min) |
+| SLVT share | at most 35% | 2.14% | 0.93% (587 of 63,214; 57,791 RVT), met |
+| Setup / hold, SS, TT and FF, both modes | at least +1 ps on each of two clean builds | +13.75 / +2.14 ps | +2.12 / +4.03 ps on both builds (one layout), met |
+| Port registers from the mean at SS | <= 47.15 ps | 36.3 ps | 39.4 ps |
+| Post-route stage wall time, 8 threads | reported | 1 h 14 min | 1 h 9 min 9 s, 3 rounds (routes of 20.1, 19.6 and 18.6 min) |
 | Data slew at SS | 320 ps | 269 ps | 315.6 ps |
-| DRC | no class beyond a stock block's | 0 judged markers, 230 of 440 windows | 0 judged markers in each of 17 draws (the record run's and four rounds of four), 277 of 440 windows; the stop rule (a round adding under 5) not reached, the fourth added 16 |
 
-The latency row of the targets table above holds on the mended RTL as
-well: `runX`'s sign-off bench gave latency 9 and throughput 100.
+The attempt before it, `runX` and `runY` (7641441), built the same
+layout up to the final stage but failed sign-off on one port register's
+clock arrival (47.6 ps at SS against 47.15 ps); the final stage's fix of
+0e8a202 followed, and was tried on `runY`'s saved database as `runYfx`
+(record sections 11 and 13).
 
 ## Release 1.1
 
