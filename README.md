@@ -411,3 +411,9 @@ committed.
 | `doc/` | plan, interface specification, design review and integration notes |
 | `runs/` | run table and run records with report excerpts |
 | `scripts/` | own checks and the layout picture |
+
+`flow/eco/rename_port_buffers.tcl` is the one ECO script kept from an
+earlier layout: it renamed the scan port buffers of `runC`'s final
+database at 4bc43f5 (record `runs/route_run2.rst`), before
+`flow/cts_prepare.tcl` named them without brackets. No build since reads
+it, and neither `make` nor CI runs it.
