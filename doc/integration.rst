@@ -459,7 +459,7 @@ Port registers from the mean arrival   47.2 ps                 39.4 ps at SS, 35
 Clock slew at TT                       60 ps                   39.9 ps                                          sign-off
 Signal slew at SS                      320 ps                  none over, worst 315.6 ps                        sign-off
 Detailed routing                       no violation            0 at each route of the flow, 0 at sign-off       router, sign-off
-DRC                                    stock block's classes   0 in each draw of 88 windows, 334 of the         sign-off
+DRC                                    stock block's classes   0 in each draw of 88 windows, 338 of the         sign-off
                                                                440 windows in all
 LVS                                    clean                   passes, no short and no missing shape            sign-off
 Shapes above M7                        none                    none                                             own check, GDS
@@ -477,7 +477,7 @@ shift path from ``u_packet_fifo.g_entry[1].word[294]`` to ``word[293]``,
 the smallest hold margin of the block; the worst input-port hold is
 +5.68 ps at TT (``pkt_in_tdata[349]``), whose chip side is the input
 budget of section 5. Setup at SS passes by +2.12 ps, since the threshold
-recovery spends setup down to a 2 ps margin to save leakage. The DRC deck ran on 334 of the die's 440 windows over 41 draws, and the other 106 windows, most over the SRAMs and at both ends of the core, were not checked.
+recovery spends setup down to a 2 ps margin to save leakage. The DRC deck ran on 338 of the die's 440 windows over 45 draws, until a round of four added fewer than five, and the other 102 windows, most over the SRAMs and at both ends of the core, were not checked.
 The run record of release 1.2 gives both builds stage by stage; the
 records of the earlier runs give the cause of each earlier miss and its
 fix.

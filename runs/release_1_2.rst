@@ -562,9 +562,9 @@ rarely.
 * The data slew at SS reached 315.6 ps of 320 (``place13989/A``), against
   269 ps in release 1.1; the recovery's slew guard (240 ps, or no worse
   than before) did not catch that net's rise, which was not traced.
-* The DRC draws did not reach a round that adds fewer than five windows
-  (section 14); the windows that no draw reached, most over the SRAMs or
-  at both ends of the core, were never checked.
+* The DRC draws reached a round that adds fewer than five windows only at
+  the eleventh round (section 14); the 102 windows that no draw reached,
+  most over the SRAMs or at both ends of the core, were never checked.
 * The tree stage's recovery takes about 24 min at 7 and 8 threads.
 * The hold report's table and its summary line disagree by one cell
   between two classes (118 and 1,229 against 119 and 1,228).
@@ -764,12 +764,18 @@ record   default          ``runX``   88             88           88
 8        30, 31, 32, 33   ``runYfx`` 204            10           318
 9        34, 35, 36, 37   ``runYfx`` 199            10           328
 10       38, 39, 40, 41   ``runYfx`` 202            6            334
+11       42, 43, 44, 45   ``runYfx`` 201            4            338
 ======== ================ ========== ============== ============ ===================
 
-Round 10 added 6 windows, so the stop rule (a round of four that
-adds fewer than five) was not reached; no further round was run before this record was landed. The 106 windows that no draw
-reached lie over the SRAMs or between them in their band along the south edge (53), in that band beyond the SRAMs at its west and east ends (17), at the core's west and east ends above the band (35, the five outer columns each side), and in the middle of the core (1). The draw favours windows dense in cells; over the
-SRAMs and at both ends few come up.
+Round 11 (seeds 42 to 45, at ``-j 3``, after the release run) added 4
+windows, so the stop rule (a round of four that adds fewer than five) was
+reached there; rounds 5 to 10 had added 10, 15, 6, 10, 10 and 6. The 102
+windows that no draw reached lie over the SRAMs or between them in their
+band along the south edge (50), in that band beyond the SRAMs at its west
+and east ends (17), at the core's west and east ends above the band (34,
+the five outer columns each side), and in the middle of the core (1). The
+draw favours windows dense in cells; over the SRAMs and at both ends few
+come up.
 
 Windows drawn (``.``) and never drawn (``X``), by grid cell, north at the
 top; the SRAMs stand in rows 0 to 4, from x 32.6 to 362 um:
@@ -780,10 +786,10 @@ top; the SRAMs stand in rows 0 to 4, from x 32.6 to 362 um:
    row  9 y  83.7 .XX.X................................X.X
    row  8 y  74.4 XXXXX...............................XXXX
    row  7 y  65.1 .X..X...............................XXXX
-   row  6 y  55.8 XXX................................XX..X
+   row  6 y  55.8 .XX................................XX..X
    row  5 y  46.5 X.X.X..............................X.XXX
    row  4 y  37.2 XX.....XX..........................XXXXX
-   row  3 y  27.9 .X..X..X.X..XXX..X....X.......X.XXXX...X
+   row  3 y  27.9 .X..X..X.X..XX...X....X.......X.XXXX...X
    row  2 y  18.6 ..XXXX.X.....XX..X.......XXX..XXX..XX.XX
    row  1 y   9.3 XXX.X...X...XXX..X...X...X.X...XX..X.XX.
-   row  0 y   0.0 .XX......X..X........X...X.X..XXX...X...
+   row  0 y   0.0 .XX......X..X............X.X..XXX.......

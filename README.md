@@ -57,7 +57,7 @@ rest on the SRAMs' typical-only timing views and are estimates.
 | Static IR drop per rail, workload power | <= 3% (18.9 mV) | VDD 2.50% (15.7 mV), VSS 2.33% (14.7 mV), estimates, passes | runZ, 6866f99, sign-off |
 | Power, workload | -- | 83.57 mW (estimate): SRAMs 74.83, logic 8.74 (clock 2.74, registers 2.83, combinational 3.17); leakage 2.10 of the total | runZ, 6866f99, sign-off |
 | Detailed routing | no violation | 0 after the first route, 0 after each of the three post-route routes, 0 at sign-off | runZ, 6866f99, flow and sign-off |
-| DRC | no class beyond a stock block's | 0 judged markers in each of 41 draws of 88 windows (334 of 440 windows in all), passes | runZ, 6866f99, sign-off and `--seed` draws |
+| DRC | no class beyond a stock block's | 0 judged markers in each of 45 draws of 88 windows (338 of 440 windows in all; the last round of four added 4), passes | runZ, 6866f99, sign-off and `--seed` draws |
 | LVS | clean | no short, no open, no shape missing from the GDS: passes | runZ, 6866f99, sign-off |
 | Latency, result and first beat to first output beat | <= 9 cycles | 9, also in bursts from an idle block | runZ, 6866f99, sign-off (bench) |
 | Throughput, sustained workload | 100% | 100, and 100 at result lag 2 | runZ, 6866f99, sign-off (bench) |
@@ -95,8 +95,8 @@ Known weaknesses of release 1.2, listed and not fixed (record
 * The data slew at SS is 315.6 ps of the 320 ps limit
   (`place13989/A`), against 269 ps in release 1.1; the threshold
   recovery's slew guard did not stop that net's rise, which was not traced.
-* DRC ran on 334 of the die's 440 windows over 41 draws;
-  the other 106, most over the SRAMs and at both ends of the core,
+* DRC ran on 338 of the die's 440 windows over 45 draws, until a round of
+  four added fewer than five; the other 102, most over the SRAMs and at both ends of the core,
   were not checked.
 * The incremental route's movement of untouched endpoints is not bounded
   (trial B lost 15.3 ps of hold at FF on an input bus net): the rounds
@@ -231,7 +231,7 @@ FLOW_THREADS=7 NUM_CORES=7`). `runZ` ended at 09:46 (4 h 10 min) and
   scan shift through 16 of 16 chains (also on `runW`), four-state and
   reset tree checks with their planted faults; and `make views-check` and
   `make views-check-demo` on `runZ`'s views: all passed.
-* **DRC draws:** sign-off's default draw and `--only drc --seed N` draws with seeds 2 to 41, four a round, 88 windows each: 334 of the 440 windows in all, none with a judged marker (every marker in rules that stock blocks break). Rounds 1 to 4 ran on `runX`'s GDS, which differs from the release layout in two cells, the later rounds on `runYfx`'s, equal to `runZ`'s; the last round added 6, so the stop rule (a round adding fewer than five) was not reached. The 106 windows never drawn lie mostly over the SRAMs (53) and at both ends of the core (52).
+* **DRC draws:** sign-off's default draw and `--only drc --seed N` draws with seeds 2 to 45, four a round, 88 windows each: 338 of the 440 windows in all, none with a judged marker (every marker in rules that stock blocks break). Rounds 1 to 4 ran on `runX`'s GDS, which differs from the release layout in two cells, the later rounds on `runYfx`'s, equal to `runZ`'s; the last round added 4, so the stop rule (a round adding fewer than five) was reached. The 102 windows never drawn lie mostly over the SRAMs (50) and at both ends of the core (51).
 
 Release 1.2's figures, from `runZ`'s sign-off (6866f99), beside release
 1.1's `runS` (f15116c), against the targets of release 1.2:
